@@ -90,8 +90,11 @@ First review
      - SRAM inputs need about 1 ns of hold at the slow corner and none was
        budgeted.
      - serious
-     - Hold buffers at the macro inputs, with a hold margin in the flow.
-     - Hold at both corners in the placed and routed runs (runs/)
+     - Hold buffers at the macro inputs, with a hold margin in the flow,
+       and the macro clock pins balanced with their registers, since a
+       later macro clock would ask for more hold.
+     - Sign-off's hold check at both corners on the routed layout; the SRAM
+       hold record in runs/ gives the buffer count
    * - M1
      - The same identifier from two buses took one route and could echo
        onto its own bus.

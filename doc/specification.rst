@@ -178,13 +178,17 @@ Figures from synthesis
 ========================================== ========= ==========================================
 Figure                                     Estimate  Measured
 ========================================== ========= ==========================================
-Cells, ``ENGINES`` = 2                     38,000    to be measured at first synthesis
-Cells, ``ENGINES`` = 3 and 4                         to be measured at first synthesis
-``ENGINES`` chosen                         2         to be measured at first synthesis
-Standard-cell area, chosen ``ENGINES``               to be measured at first synthesis
-Cells in ``u_aon``                         2,000     to be measured at first synthesis
-Scan flops, switched domain and ``u_aon``            to be measured at first synthesis
+Cells, ``ENGINES`` = 2                     38,000    84,695 at first synthesis, 80,817 frozen
+Cells, ``ENGINES`` = 3 and 4                         89,076 and 92,809 at first synthesis
+``ENGINES`` chosen                         2         2
+Standard-cell area, chosen ``ENGINES``               1,242,670 um2 frozen
+Cells in ``u_aon``                         2,000     3,100 frozen
+Scan flops, switched domain and ``u_aon``            11,936 and 649 in the placed netlist
 ========================================== ========= ==========================================
+
+All three engine counts are far above 31,000, so the expected size is
+corrected to the measured one. The first-synthesis record in runs/ gives
+the counts by unit and where the plan was short.
 
 Memories
 --------
@@ -411,10 +415,10 @@ chapter (Power sequencer).
 Floorplan
 ---------
 
-The core is set from the first synthesis so that cells and macros fill
+The core is set from the synthesized netlist so that cells and macros fill
 53% of it, at an aspect ratio of 1.5:1, with 10 um between core and die
-edge. Until the first synthesis confirms it, the die is taken as about
-2,400 x 1,600 um.
+edge. The flow derives it from the netlist's area, and the project's
+placed-design check holds the result to these targets.
 
 ========== ===== =============== =============== ===========
 Macro      Count Size (um)       Area each (um2) Area (um2)
@@ -425,12 +429,17 @@ Macro      Count Size (um)       Area each (um2) Area (um2)
 total      15                                    1,182,281.1
 ========== ===== =============== =============== ===========
 
-A die of 2,400 x 1,600 um has a core of 2,380 x 1,580 = 3,760,400 um2. At
-53% cells and macros take 0.53 x 3,760,400 = 1,993,012 um2, which leaves
-1,993,012 - 1,182,281 = 810,731 um2 for standard cells. That is 26.2 um2
-per cell at 31,000 cells, or 21.3 um2 at the estimated 38,000. Once the
-standard-cell area ``A`` is measured, the core width is
-``sqrt(1.5 x (1,182,281 + A) / 0.53)`` and the height two thirds of it.
+The plan assumed a die of about 2,400 x 1,600 um for 31,000 cells. The
+frozen RTL synthesizes to 80,817 cells, and with the macros the netlist
+covers 2,424,951 um2, so the outline grew.
+
+=================== ============================ ===========
+Outline             Width x height (um)          Area (um2)
+=================== ============================ ===========
+die                 2,639.41 x 1,767.15          4,664,190
+core                2,618.88 x 1,742.58          4,563,607
+always-on strip     2,618.88 x 60.48 (16 rows)   158,390
+=================== ============================ ===========
 
 ::
 
@@ -461,25 +470,44 @@ Metal1 to Metal4 over its whole area, so no signal crosses a macro except
 on Metal5. Macros are placed in R0 or MX only, never rotated, so that
 their Metal4 supply pins run north-south under the Metal5 straps. Each
 pin edge faces a band, except that of the route macro, which faces the
-front-end rows above the strip. A band is a horizontal channel about 95 um
-(25 rows) high between two facing pin edges. It holds that pair's read
-registers, address and write-data registers, hold buffers and tie cells,
-and it opens sideways into the central column, where the crossbar, the
-engines and the other units sit.
+front-end rows above the strip. A band is a horizontal channel between
+two facing pin edges. It holds that pair's read registers, address and
+write-data registers, hold buffers and tie cells, and it opens sideways
+into the central column, where the crossbar, the engines and the other
+units sit.
 
-The frame-store stacks are 4 x 118.78 + 2 x 95 = 665.1 um high, the
-filter and route stack 4 x 64.36 + 2 x 95 + 118.78 = 566.2 um and the
-descriptor pair 2 x 118.78 + 95 = 332.6 um. The west column, the taller
-one, takes 665.1 + 566.2 = 1,231.3 um of the 1,580 um core height, which
-leaves about 350 um for the front-end rows, the strip and the macro
-halos. The two macro columns take 2 x 784.48 = 1,569.0 um of the 2,380 um
-core width, which leaves 811 um for the central column.
+================= ========= ================================================
+Band              Height    Reason
+================= ========= ================================================
+frame store (4)   150 um    about 430 nets leave each band sideways, and
+                            95 um held only 260 of them in global routing
+descriptor (1)    150 um    as the frame-store bands
+filter (2)        200 um    the search pipeline sits there too, and its
+                            compare results overflowed 150 um by a quarter
+front end (1)     83.16 um  between the route macro and the strip
+================= ========= ================================================
+
+Macros placed back to back keep two rows (7.56 um) apart, because
+touching edges broke the kit's Metal2 and N-well spacing rules. A halo
+keeps cells 6 um from a pin edge and 12 um from the other edges. The
+registers that capture a macro's read data are held in a region of four
+rows in front of its pin edge, so that the read path does not follow
+their loads across the die.
+
+The frame-store stacks are 4 x 118.78 + 2 x 150 + 7.56 = 782.7 um high,
+the filter and route stack 4 x 64.36 + 2 x 200 + 3 x 7.56 + 118.78 =
+798.9 um and the descriptor pair 2 x 118.78 + 150 = 387.6 um. The west
+column takes 1,581.6 um of the 1,742.58 um core height, which leaves the
+front-end band and the strip below it. The two macro columns take
+2 x 784.48 = 1,569.0 um of the core width, which leaves 1,049.6 um for
+the central column.
 
 The always-on strip spans the full width so that the ring pins on the
 west and east edges enter it directly. It is a fence region with its own
-rails and grid, at least 10 rows (37.8 um) high, and taller if the
-measured always-on cells need it. It holds ``u_aon`` and its 128 clamps,
-which sit near the south pins that they drive.
+rails and grid. It is sized for its cells at under 45% density, at least
+10 rows and an even count, so that its top edge is a ``VSS`` rail, which
+gives 16 rows (60.48 um). It holds ``u_aon`` and its 128 clamps, which
+sit near the south pins that they drive.
 
 ================================= ===== ===========================
 Pins                              Count Edge
@@ -500,17 +528,19 @@ The 193 south pins leave about 12 um of edge per pin.
 Power grid
 ----------
 
-=========== ============ =====================================================
-Layer       Direction    Use
-=========== ============ =====================================================
-Metal1      east-west    standard-cell rails, ``VDD_SW`` in the core rows and
-                         ``VDD_AON`` in the strip's rows
-Metal5      east-west    straps crossing the SRAMs' Metal4 supply pins, and
-                         the strip's own ``VDD_AON`` straps
-TopMetal1   north-south  straps, and the ``VDD_SW`` lines from the south taps
-                         across the strip
-TopMetal2   east-west    straps and all supply tap pins
-=========== ============ =====================================================
+=========== ============ ====================== ==========================================
+Layer       Direction    Width and pitch        Use
+=========== ============ ====================== ==========================================
+Metal1      east-west    0.44 um, every row     standard-cell rails, ``VDD_SW`` in the core
+                                                rows and ``VDD_AON`` in the strip's rows
+Metal5      east-west    2 um every 20 um       over each SRAM only, crossing its Metal4
+                                                supply pins
+TopMetal1   north-south  8 um every 50 um       switched grid, ``VDD_SW`` and ``VSS``
+                                                8 um apart
+TopMetal1   north-south  3 um every 50 um       always-on grid, inside the strip
+TopMetal2   east-west    10 um every 50 um      switched grid, pairs 6 um apart
+TopMetal2   east-west    4 um every 20 um       always-on grid, and all supply tap pins
+=========== ============ ====================== ==========================================
 
 Signals are routed on Metal1 to Metal5, so TopMetal1 and TopMetal2 carry
 supplies only. ``VSS`` is one net across both domains.
@@ -520,11 +550,19 @@ Each SRAM has its ``VSS`` pins over its full height, but 64 of its 68
 edge. Macros are therefore placed so that a Metal5 ``VDD_SW`` strap
 crosses that 38.8 um zone of every macro.
 
+The switched grid's straps are wide because five taps feed about 150 mA.
+With 3 um TopMetal1 and 4 um TopMetal2 straps the drop read 5.4% on
+``VDD_SW``. The stacks from the cell rails to TopMetal1 take at most four
+columns of cuts, so that they block no more of Metal2 to Metal5 than
+under narrow straps. The Metal5 straps stop at the macro's edge.
+
 Supplies enter through TopMetal2 pins at the die edge. ``VDD_SW`` has five
 taps, three on the north edge and two on the south edge, and the south
 taps reach the switched grid across the strip on TopMetal1 without
 touching the strip's Metal5. ``VDD_AON`` has four taps along the south
-edge inside the strip. A ``VSS`` pin sits beside every tap. Where either
+edge inside the strip. A ``VSS`` pin sits beside every tap. Every ``VSS``
+strap of the switched grid is carried down across the strip, so that the
+``VSS`` of the two grids is joined along the strip's whole length. Where either
 of two TopMetal2 shapes is wider than 5 um and they run side by side for
 more than 50 um, they are kept at least 5 um apart (the kit's TM2.bR).
 This covers straps, tap pins and the strip's edge. The kit's deck checks
@@ -551,20 +589,21 @@ Setup, ``clk``               7.5 ns, 225 ps uncertainty, 5% OCV   7.5 - 0.225 = 
                                                                   arrival. Sign-off, slow and fast corners.
 Setup, ``ring_clk``          20 ns, same margins                  Sign-off, slow and fast corners.
 Hold                         50 ps uncertainty, 5% OCV            Sign-off, slow and fast corners.
-SRAM read path               5.2 to 5.4 ns access                 With the macro clock up to 0.6 ns late,
-                                                                  7.5 - 0.6 - 5.4 - 0.225 = 1.275 ns remain for
-                                                                  the wire to the capture register and its
-                                                                  setup. The 5% derate of 5.4 ns takes another
-                                                                  0.27 ns. Sign-off.
+SRAM read path               5.2 to 5.4 ns access                 The macro clock pins are balanced with the
+                                                                  registers, so 7.5 - 5.4 - 0.225 = 1.875 ns
+                                                                  remain for the wire to the capture register
+                                                                  and its setup. The 5% derate of 5.4 ns takes
+                                                                  another 0.27 ns. Sign-off.
 SRAM input hold              0.88 ns address, 1.05 ns data and    Against 0.44 ns flop clock-to-output and 50 ps
                              mask, slow corner                    uncertainty, the address lacks
                                                                   0.88 - 0.44 + 0.05 = 0.49 ns and data and mask
                                                                   1.05 - 0.44 + 0.05 = 0.66 ns. Met by hold
-                                                                  buffers, or by a macro clock up to 0.6 ns late
-                                                                  plus wire delay. Sign-off, both corners.
-Core clock insertion delay   at most 3.0 ns, slow corner          Includes the macro clock pins, so a macro
-                                                                  clocked 0.6 ns late leaves 2.4 ns for the
-                                                                  registers. Project script on the final layout.
+                                                                  buffers on the macro inputs. A macro clocked
+                                                                  later than its registers would need more, and
+                                                                  one clocked earlier takes the time from the
+                                                                  read path. Sign-off, both corners.
+Core clock insertion delay   at most 3.0 ns, slow corner          Includes the macro clock pins. Project script
+                                                                  on the final layout.
 Re-sort latency              at most 24 cycles without contention 22 cycles (Transmit queue and re-sort).
                                                                   ``can_sort`` testbench.
 Data-phase throughput        at least 128 Mbit/s                  16 x 8 Mbit/s against 266.7 Mbit/s of engine
@@ -575,8 +614,9 @@ Static IR drop               1.6% on ``VDD_SW`` and ``VDD_AON``   2% at 1.25 tim
 Signal layers                Metal1 to Metal5                     Sign-off.
 Utilization at floorplan     53%, 1.5:1                           Floorplan. Project script on the placed
                                                                   design.
-Die outline                  about 2,400 x 1,600 um               to be measured at first synthesis
+Die outline                  from 53% at 1.5:1                    2,639.41 x 1,767.15 um (Floorplan)
 ============================ ==================================== ==============================================
 
 The SRAM timing figures come from the macros' Liberty views at the slow
-corner. None of the targets above has been measured yet.
+corner. The measured results stand in the table of targets of the
+README, each with the run and the commit it comes from.
