@@ -6,7 +6,7 @@ include flow/flow.mk
 -include model/model.mk
 -include tests/sort/sort.mk
 
-.PHONY: ci bench mutants coverage signoff
+.PHONY: ci bench mutants coverage function signoff
 
 # testbench, design description and locked limits
 bench:
@@ -18,5 +18,9 @@ mutants:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage
 
+# testbench, mutants and coverage in one run, as continuous integration needs them
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
+
 # what every landing must pass
-ci: mutants sort-latency place check-placed equivalence-placed early
+ci: function sort-latency place check-placed equivalence-placed early
