@@ -178,7 +178,7 @@ Figures from synthesis
 ========================================== ========= ==========================================
 Figure                                     Estimate  Measured
 ========================================== ========= ==========================================
-Cells, ``ENGINES`` = 2                     38,000    84,695 at first synthesis, 80,817 frozen
+Cells, ``ENGINES`` = 2                     38,000    84,695 at first synthesis, 80,802 frozen
 Cells, ``ENGINES`` = 3 and 4                         89,076 and 92,809 at first synthesis
 ``ENGINES`` chosen                         2         2
 Standard-cell area, chosen ``ENGINES``               1,242,670 um2 frozen
@@ -430,8 +430,8 @@ total      15                                    1,182,281.1
 ========== ===== =============== =============== ===========
 
 The plan assumed a die of about 2,400 x 1,600 um for 31,000 cells. The
-frozen RTL synthesizes to 80,817 cells, and with the macros the netlist
-covers 2,424,951 um2, so the outline grew.
+frozen RTL synthesizes to 80,802 cells besides the 15 macros, which
+together cover 2,424,951 um2, so the outline grew.
 
 =================== ============================ ===========
 Outline             Width x height (um)          Area (um2)
