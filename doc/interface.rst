@@ -151,11 +151,13 @@ Timing rules, which the configuration must keep:
 * A data bit after resynchronization lasts more than ``NCTX + 3`` ``clk``
   cycles.
 
-The transmitter delay compensation measures, in ``clk`` cycles, the delay
-from the channel's own falling edge at the start of the ``res`` bit to
-the same edge at ``can_rx``. In the data phase a transmitted bit is
-checked at the secondary sample point, that delay plus ``tdc_offset``
-cycles after the bit's start.
+The transmitter delay compensation measures the delay from the channel's
+own falling edge at the start of the ``res`` bit to the same edge at
+``can_rx``, plus ``tdc_offset`` ``clk`` cycles, in data quanta. In the
+data phase a transmitted bit is checked at the secondary sample point,
+that many data quanta after the bit's start. The point therefore lies
+within one data quantum of the delay plus ``tdc_offset`` cycles, and it
+must lie less than four data bits after the bit's start.
 
 An error or overload flag found in the nominal phase starts in the next
 bit. One found in the data phase starts after the nominal phase segment 2,

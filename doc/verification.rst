@@ -90,5 +90,16 @@ are not yet covered:
 * Ordering checks accept 2 us between near-simultaneous frames and a 10 us
   margin for a copy to count as queued, because the interface chapter gives
   no latency from the sixth end-of-frame bit to a queued copy.
+* The secondary sample point is hit by inverting ``can_rx`` for three
+  cycles centred on the line delay plus ``tdc_offset`` after the bit's
+  start, because the front end places the point on the data quantum grid.
+  A point moved by one cycle is not caught. Only ``tdc_offset`` 8, line
+  delays of 0 and 20 cycles and the first recessive data bit of a frame
+  are used.
+* Resynchronization limited to SJW is disturbed beyond its limit only in
+  the nominal phase at 1 Mbit/s, by two identifier bits stretched by 12
+  quanta. A receiver's data phase is not disturbed beyond SJW.
+* The wake detector sees an edge in the cycle of its sample point only in
+  ``SLEEP``, not in ``QUIESCE`` to ``OFF``.
 * Every run uses one seed.
 * The eight runs take about 37 s together, close to the 40 s budget.
