@@ -102,4 +102,16 @@ are not yet covered:
 * The wake detector sees an edge in the cycle of its sample point only in
   ``SLEEP``, not in ``QUIESCE`` to ``OFF``.
 * Every run uses one seed.
+* Some runs depend on the order in which the simulator takes events of
+  the same time step: a change of a node task that alters no behaviour
+  changed the length of ``decoder`` by a tenth. The reads in the short
+  states of ``sequencer`` also depend on the phase of ``clk`` against
+  ``ring_clk`` when the run boots.
+* Only the always-on scan chain is shifted in the testbench, with a single
+  one after a flush of 2000 cycles. The eight chains on ``clk`` are left to
+  the scan shift simulation of the sign-off scripts.
+* Bus-off is reached only through failed attempts. Bus-off reached by
+  dominant bits after an error flag, while no attempt ends, is not in any
+  run, because the design was seen to keep the queue then, which the
+  interface chapter (Transmission) does not allow.
 * The eight runs take about 37 s together, close to the 40 s budget.
