@@ -110,8 +110,4 @@ are not yet covered:
 * Only the always-on scan chain is shifted in the testbench, with a single
   one after a flush of 2000 cycles. The eight chains on ``clk`` are left to
   the scan shift simulation of the sign-off scripts.
-* Bus-off is reached only through failed attempts. Bus-off reached by
-  dominant bits after an error flag, while no attempt ends, is not in any
-  run, because the design was seen to keep the queue then, which the
-  interface chapter (Transmission) does not allow.
 * The eight runs take about 37 s together, close to the 40 s budget.
