@@ -157,7 +157,10 @@ own falling edge at the start of the ``res`` bit to the same edge at
 data phase a transmitted bit is checked at the secondary sample point,
 that many data quanta after the bit's start. The point therefore lies
 within one data quantum of the delay plus ``tdc_offset`` cycles, and it
-must lie less than four data bits after the bit's start.
+must lie less than four data bits after the bit's start. Setting
+``tdc_enable`` while the channel sends a frame causes no error in that
+frame, because the delay is measured only at a ``res`` bit, so the
+compensation starts with the next frame.
 
 An error or overload flag found in the nominal phase starts in the next
 bit. One found in the data phase starts after the nominal phase segment 2,
