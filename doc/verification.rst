@@ -5,8 +5,10 @@ The design is verified by a self-checking top testbench written from the
 interface chapter, a testbench of ``can_sort`` alone, two Murphi models of
 the transmit queue, equivalence of the placed netlist with the RTL, and the
 project's own checks of the final layout. The sign-off command runs the top
-testbench in Verilator; every run also completes in the four-state
-simulator.
+testbench in Verilator, on the RTL and, from random and all-ones starts,
+on the synthesized and final netlists. Output checks start once the
+reset of the output's domain has been held and released, because the
+netlists' flops start at random values.
 
 Top testbench
 -------------
@@ -30,10 +32,14 @@ Run             Covers
                 backpressure, bytes past the length zero on ``host_out``, sort
                 order of standard 0x010 against extended 0x00040000
 ``errors``      bus errors, lost arbitration, error passive, bus-off and recovery,
-                retry limit, an error flag forced in the sixth end-of-frame bit
+                retry limit, an error flag forced in the sixth end-of-frame bit,
+                all sixteen channels bus-off at once (through failed attempts and
+                through dominant bits after an error flag) with their copies
+                dropped
 ``drops``       full queues, no free slot, zero mask, full host queue with the
                 free-slot count checked after draining, host framing errors, a
-                partial table reload, a filter entry rewritten during a reception
+                partial table reload, a filter entry rewritten during a reception,
+                a core reset with every queue full and 32 entries per queue after
 ``resets``      each reset alone in mid-traffic and both together at the minimum
                 length, from the state left by traffic at a random moment, in each
                 cycle of a ring-to-core transfer, ``core_rst_n`` in each word of a
@@ -42,13 +48,17 @@ Run             Covers
 ``sequencer``   sleep entry and wake through the ring and by selective wake, the
                 transition tour of the sequencer's state graph with quiet outputs
                 checked, ring accesses in every state including the fault state,
-                sleep entry during ``core_rst_n``
+                sleep entry during ``core_rst_n``, a wake-frame edge in the
+                detector's sample cycle on channels 0 and 1, one bit shifted
+                through the always-on scan chain
 ``decoder``     the transition tour of the field decoder's state graph through
                 received frames, with quiet outputs checked between the points the
                 interface chapter names
 ``timing``      exactly 8 Mbit/s exchange with outside nodes at both ends of the
                 oscillator tolerance, the shortest data bit after resynchronization,
-                one 500 kbit/s exchange
+                one 500 kbit/s exchange, a disturbance at the secondary sample point
+                at line delays of 0 and 150 ns on all sixteen channels, edges
+                displaced beyond SJW
 =============== ===================================================================
 
 Runs that fail on the current design are listed in the testbench's pending
