@@ -21,10 +21,11 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(foreach macro,$(CANGW_MACROS),$(PLATFORM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 export LOAD_ADDITIONAL_FILES = 0
 
-# floorplan
-export CORE_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 0.667
-export CORE_MARGIN = 10
+# Floorplan. The outline was set by 53% utilization at 1.5:1 with a 10 um
+# margin on the netlist of the frozen RTL, and is now held, so that a change
+# of a few hundred cells moves no macro off the power grid it was built on.
+export DIE_AREA = 0 0 2639.41 1767.15
+export CORE_AREA = 10.08 11.34 2628.96 1753.92
 export POST_FLOORPLAN_TCL = $(CANGW_FLOW)/floorplan.tcl
 export PRE_IO_PLACEMENT_TCL = $(CANGW_FLOW)/pins.tcl
 export PDN_TCL = $(CANGW_FLOW)/pdn.tcl
