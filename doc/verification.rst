@@ -58,7 +58,7 @@ Run             Covers
                 oscillator tolerance, the shortest data bit after resynchronization,
                 one 500 kbit/s exchange, a disturbance at the secondary sample point
                 at line delays of 0 and 150 ns on all sixteen channels, edges
-                displaced beyond SJW
+                displaced beyond SJW, ``tdc_enable`` set during a frame
 =============== ===================================================================
 
 Runs that fail on the current design are listed in the testbench's pending
@@ -106,6 +106,10 @@ are not yet covered:
   A point moved by one cycle is not caught. Only ``tdc_offset`` 8, line
   delays of 0 and 20 cycles and the first recessive data bit of a frame
   are used.
+* Setting ``tdc_enable`` within a frame is tried once per channel, by a
+  write that lands in the data phase, at a line delay of 40 ns after a
+  frame at 0 ns. It is cleared only after a data phase has ended, and
+  never set in the nominal phase before ``res``.
 * Resynchronization limited to SJW is disturbed beyond its limit only in
   the nominal phase at 1 Mbit/s, by two identifier bits stretched by 12
   quanta. A receiver's data phase is not disturbed beyond SJW.
