@@ -2,6 +2,8 @@
 CHECK_DIR = $(FLOW_BUILD)/checks
 SIGNOFF_CONFIG ?= signoff/cangw.toml
 SIGNOFF_OUT = $(FLOW_BUILD)/signoff
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 MACRO_MASTERS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 NETLIST_MODELS = $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v \
@@ -18,7 +20,7 @@ signoff: final
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory -f flow/flow.mk $$check || { echo "$$check: FAIL"; status=1; }; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) --out $(SIGNOFF_OUT) -j $(FLOW_THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) --out $(SIGNOFF_OUT) -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 own-checks: final
