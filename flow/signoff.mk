@@ -92,5 +92,5 @@ check-taps:
 
 routed-picture: final
 	mkdir -p runs
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=runs/routed.png PICTURE_PIXELS=1000 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=runs/routed_small.png PICTURE_PIXELS=640 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl

@@ -14,3 +14,8 @@ first_signoff,f588c63,sign-off,-0.413,-2.639,,0,0,82735,4664233,setup misses on 
 read_registers,7e9767c,sign-off,0.005,0.000,0.074,0,0,80802,4664233,read registers held at their macros' pins; 1 pin at 300.4 fF; IR 0.72%
 cap_margin_20,d1f2b99,sign-off (timing),0.018,0.000,0.099,0,,80802,4664233,capacitance met; 2 pins at 2.52 ns slew against 2.51
 slew_margin_20,ea8c525,sign-off,0.139,0.000,0.113,0,0,80802,4664233,every layout check passes; IR 0.72% on VDD_SW; open: mutants and gatesim; see signoff_routed.rst
+busoff_grown_core,3c3bae6,floorplan,,,,,,81324,,core grown by 522 cells under the utilization rule; the power grid stage stopped on 8 cut-off Metal5 pieces of VDD_SW; see routed_margin.rst
+outline_held,51a67fb,sign-off,-0.008,-0.008,0.122,0,0,81324,4664190,outline held; one path from a channel control register misses; routed repair margin 0.15 ns
+routed_margin_0.4,51a67fb,sign-off (timing),-0.008,-0.008,0.122,0,,81324,4664190,repair margin 0.4 ns: the repair read the path at +0.55 ns and left it
+routed_margin_0.6,51a67fb,sign-off (timing),0.102,0.000,0.122,0,,81324,4664190,repair margin 0.6 ns
+routed_margin_0.8,7be5ea9,sign-off (timing),0.359,0.000,0.122,0,,81324,4664190,repair margin 0.8 ns; taken
