@@ -76,6 +76,30 @@ flush during a re-sort, an attempt result during a move and random traffic.
 It was seen to fail with the bound set to 21 and on four altered copies of
 ``can_sort``.
 
+Mutant survivors
+----------------
+
+In the sign-off's draw, four of the 30 mutants over all modules and one
+of the 20 in control logic survive. None was proved harmless; the reasons
+come from reading the RTL.
+
+=================================================== =========================================
+Mutant                                              Why no test sees it
+=================================================== =========================================
+``can_sort`` fill count not reset                   the queue logic rebuilds it within 32
+                                                    cycles of reset, before any channel can
+                                                    be enabled over the ring
+``can_engine`` stage-2 fixed-stuff flag not reset   read only with a stage valid bit that is
+                                                    reset, and reloaded every cycle
+data prescaler's sum set to 1 while disabled        only moves where the one-cycle-longer
+                                                    quanta fall, which the interface chapter
+                                                    leaves open
+test-mode term of the ``scan_out`` clamp            the RTL's switched-domain scan outputs
+                                                    are constant 0
+zero test of the front end's shadow counter         the counter is reloaded before it can
+(control draw)                                      reach zero under the timing rules
+=================================================== =========================================
+
 Known weaknesses
 ----------------
 
@@ -124,4 +148,5 @@ are not yet covered:
 * Only the always-on scan chain is shifted in the testbench, with a single
   one after a flush of 2000 cycles. The eight chains on ``clk`` are left to
   the scan shift simulation of the sign-off scripts.
-* The eight runs take about 37 s together, close to the 40 s budget.
+* The eight runs took 27.8 s together in the sign-off of the frozen RTL,
+  and about 36 s on a loaded machine, close to the 40 s budget.

@@ -19,3 +19,4 @@ outline_held,51a67fb,sign-off,-0.008,-0.008,0.122,0,0,81324,4664190,outline held
 routed_margin_0.4,51a67fb,sign-off (timing),-0.008,-0.008,0.122,0,,81324,4664190,repair margin 0.4 ns: the repair read the path at +0.55 ns and left it
 routed_margin_0.6,51a67fb,sign-off (timing),0.102,0.000,0.122,0,,81324,4664190,repair margin 0.6 ns
 routed_margin_0.8,7be5ea9,sign-off (timing),0.359,0.000,0.122,0,,81324,4664190,repair margin 0.8 ns; taken
+signoff_frozen,81d2285,sign-off,0.359,0.000,0.122,0,0,81324,4664190,SIGNOFF PASS in every mode; mutants 26 of 30; coverage 96.4% lines; see signoff_frozen.rst
