@@ -61,8 +61,8 @@ Run             Covers
                 displaced beyond SJW, ``tdc_enable`` set during a frame
 =============== ===================================================================
 
-Runs that fail on the current design are listed in the testbench's pending
-list with their symptom.
+Every run passes on the current design. A run that failed would be listed
+in signoff/pending with its symptom.
 
 Re-sort testbench
 -----------------

@@ -20,3 +20,6 @@ routed_margin_0.4,51a67fb,sign-off (timing),-0.008,-0.008,0.122,0,,81324,4664190
 routed_margin_0.6,51a67fb,sign-off (timing),0.102,0.000,0.122,0,,81324,4664190,repair margin 0.6 ns
 routed_margin_0.8,7be5ea9,sign-off (timing),0.359,0.000,0.122,0,,81324,4664190,repair margin 0.8 ns; taken
 signoff_frozen,81d2285,sign-off,0.359,0.000,0.122,0,0,81324,4664190,SIGNOFF PASS in every mode; mutants 26 of 30; coverage 96.4% lines; see signoff_frozen.rst
+tests_edges,f96d754,mutants,,,,,,,,secondary sample point and resynchronization tests: 23 of 30 drawn mutants caught
+tests_reset_judging,e1ebfcd,gate-level,,,,,,,,outputs judged after reset: all 64 gate runs pass; mutants 21 of 30 with these tests alone
+busoff_test,e1ebfcd,testbench,,,,,,,,bus-off by dominant bits fails (249 free slots of 256); fixed in e02da77; see busoff_flush.rst
