@@ -10,7 +10,9 @@ streams and a place on the chip's register ring.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout.
+No make target writes these views yet. Only the GDS and the final netlist
+are built from a clean checkout, by ``make final``. The LEF, Liberty,
+SPEF and SDC listed below are planned views.
 
 ============== ===============================================================
 View           Contents
