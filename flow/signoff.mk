@@ -9,9 +9,9 @@ SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 NETLIST_MODELS = $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v \
 	$(foreach macro,$(MACRO_MASTERS),$(SRAM_MODELS)/$(macro).v) \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-OWN_CHECKS = check-scan check-reset check-insertion check-domains check-tm2 check-antenna-diodes check-taps
+OWN_CHECKS = check-clock-gating check-scan check-reset check-insertion check-domains check-tm2 check-antenna-diodes check-taps
 
-.PHONY: signoff own-checks routed-picture $(OWN_CHECKS)
+.PHONY: signoff own-checks drc-full routed-picture $(OWN_CHECKS)
 
 # Each check reads the final layout as it stands and prints its verdict last.
 # The whole list runs before sign-off, and the target fails if any of them did.
@@ -39,6 +39,13 @@ check-scan:
 	  +switched_flops=$$switched +aon_flops=$$always_on > $(CHECK_DIR)/scan_shift.log 2>&1; \
 	status=$$?; grep -E "^(scan|FAIL)" $(CHECK_DIR)/scan_shift.log; \
 	[ $$status -eq 0 ] && grep -q "scan shift: PASS" $(CHECK_DIR)/scan_shift.log
+
+# registers behind a clock gate, by unit, and the reason for each group on a free clock
+check-clock-gating:
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/check_clock_gating.py $(FINAL_NETLIST) scripts/free_clock_registers.txt > $(CHECK_DIR)/clock_gating.log 2>&1; \
+	status=$$?; grep -E "^(all|clock gates|FAIL|figures|clock gating)" $(CHECK_DIR)/clock_gating.log | tail -40; \
+	[ $$status -eq 0 ] && grep -q "clock gating: PASS" $(CHECK_DIR)/clock_gating.log
 
 # four-state run from reset: no control output unknown
 check-reset:
@@ -89,6 +96,16 @@ check-taps:
 	@python3 scripts/check_taps.py $(FINAL_DEF) $(SIGNOFF_CONFIG) > $(CHECK_DIR)/taps.log 2>&1; \
 	status=$$?; cat $(CHECK_DIR)/taps.log; \
 	[ $$status -eq 0 ] && grep -q "taps: PASS" $(CHECK_DIR)/taps.log
+
+# The kit's full deck, extra rules included, on the final layout. It runs on
+# one core for over an hour, so it stays out of the sign-off run.
+DRC_FULL_OUT = $(FLOW_BUILD)/signoff_drc_full
+drc-full: final
+	@mkdir -p $(FLOW_BUILD)
+	sed -e 's/^extra_rules = false/extra_rules = true/' -e 's/^design = /name = "cangw"\npatience = 4\ndesign = /' \
+	  $(SIGNOFF_CONFIG) > $(FLOW_BUILD)/cangw_drc_full.toml
+	grep -q "^extra_rules = true" $(FLOW_BUILD)/cangw_drc_full.toml
+	signoff run $(FLOW_BUILD)/cangw_drc_full.toml -D build=$(FLOW_BUILD) --only drc --out $(DRC_FULL_OUT)
 
 routed-picture: final
 	mkdir -p runs
