@@ -40,12 +40,16 @@ check-scan:
 	status=$$?; grep -E "^(scan|FAIL)" $(CHECK_DIR)/scan_shift.log; \
 	[ $$status -eq 0 ] && grep -q "scan shift: PASS" $(CHECK_DIR)/scan_shift.log
 
-# registers behind a clock gate, by unit, and the reason for each group on a free clock
+# registers behind a clock gate, by unit, the reason for each group on a free
+# clock, and each gate's place among its registers
 check-clock-gating:
 	@mkdir -p $(CHECK_DIR)
 	@python3 scripts/check_clock_gating.py $(FINAL_NETLIST) scripts/free_clock_registers.txt > $(CHECK_DIR)/clock_gating.log 2>&1; \
 	status=$$?; grep -E "^(all|clock gates|FAIL|figures|clock gating)" $(CHECK_DIR)/clock_gating.log | tail -40; \
 	[ $$status -eq 0 ] && grep -q "clock gating: PASS" $(CHECK_DIR)/clock_gating.log
+	@python3 scripts/check_gate_placement.py $(FINAL_DEF) $(FINAL_NETLIST) > $(CHECK_DIR)/gate_placement.log 2>&1; \
+	status=$$?; cat $(CHECK_DIR)/gate_placement.log; \
+	[ $$status -eq 0 ] && grep -q "gate placement: PASS" $(CHECK_DIR)/gate_placement.log
 
 # four-state run from reset: no control output unknown
 check-reset:
