@@ -3,9 +3,12 @@ SORT_JOBS ?= 4
 SORT_SEEDS ?= 1 2 3
 SORT_WRAPPER ?= rtl/sram_256x48.sv
 SORT_MACRO_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SORT_CELL_MODELS := $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v
 
 SORT_SOURCES := tests/sort/can_sort_tb.sv \
                 rtl/can_sort.sv \
+                rtl/cell_clock_gate.sv \
+                $(SORT_CELL_MODELS) \
                 $(SORT_WRAPPER) \
                 $(SORT_MACRO_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
                 $(SORT_MACRO_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
