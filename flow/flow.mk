@@ -123,8 +123,13 @@ check-placed: place
 	FLOW_CONFIG=flow/config.mk CHECK_DB=$(ORFS_RESULTS)/3_place.odb CHECK_SDC=$(FLOW_SDC) CHECK_SYNTH_AREA=$$(awk '$$1 == "area" {print $$2}' $(SYNTH_DIR)/results.txt) \
 	  $(LAYOUT) -threads $(FLOW_THREADS) scripts/check_placed.tcl
 
+# layout pictures: the tools' LEF views give the cell and macro sizes
+PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(macro).lef)
+PICTURE = python3 flow/picture.py $(foreach lef,$(PICTURE_LEFS),--lef $(lef)) --pixels 900
+
 placed-picture: place
 	mkdir -p runs
-	PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=runs/placed.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+	$(PICTURE) --def $(PLACED_DEF) --units runs/placed.png
 
 include flow/signoff.mk

@@ -113,5 +113,4 @@ drc-full: final
 
 routed-picture: final
 	mkdir -p runs
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=runs/routed_small.png PICTURE_PIXELS=640 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/picture.tcl
+	$(PICTURE) --def $(FINAL_DEF) --units runs/layout_small.png --routed runs/routed_small.png
