@@ -114,3 +114,12 @@ drc-full: final
 routed-picture: final
 	mkdir -p runs
 	$(PICTURE) --def $(FINAL_DEF) --units runs/layout_small.png --routed runs/routed_small.png
+
+# drop map of each rail from a sign-off run's ir folder (IR_RUN is the folder given to --out)
+.PHONY: ir-maps
+IR_RUN ?= $(SIGNOFF_OUT)
+IR_NETS = VDD_SW VDD_AON VSS
+ir-maps:
+	@test -d $(IR_RUN)/ir || { echo "ir-maps: no ir folder in $(IR_RUN)"; exit 1; }
+	python3 scripts/ir_map.py --ir $(IR_RUN)/ir --config $(SIGNOFF_CONFIG) --out runs \
+	  $(if $(wildcard $(IR_RUN)/layout/final.def),--def $(IR_RUN)/layout/final.def) $(IR_NETS)
