@@ -133,3 +133,4 @@ placed-picture: place
 	$(PICTURE) --def $(PLACED_DEF) --units runs/placed.png
 
 include flow/signoff.mk
+include flow/handoff.mk
