@@ -12,7 +12,9 @@ EXTRACTION_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 RC_SCALE_slow = 1.11
 RC_SCALE_fast = 0.89
 
-.PHONY: handoff
+TIMER = sta -no_init -exit
+
+.PHONY: handoff check-handoff
 
 handoff: final
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_WORK)
@@ -43,4 +45,12 @@ handoff: final
 	    || { tail -20 $(HANDOFF_WORK)/model_$$corner.log; exit 1; }; \
 	done
 	ls -l $(HANDOFF_DIR)
+
+# the views read back: abstract against the layout and the supply sources,
+# timing models and constraints by the timer against the final netlist
+check-handoff:
+	@python3 scripts/check_handoff.py $(HANDOFF_DIR) $(FINAL_DEF) $(SIGNOFF_CONFIG) "$(TIMER)" \
+	  > $(FLOW_BUILD)/handoff_check.log 2>&1; \
+	status=$$?; cat $(FLOW_BUILD)/handoff_check.log; \
+	[ $$status -eq 0 ] && tail -1 $(FLOW_BUILD)/handoff_check.log | grep -q "handoff views: PASS"
 

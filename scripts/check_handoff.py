@@ -1,0 +1,273 @@
+import os
+import re
+import shlex
+import subprocess
+import sys
+import tomllib
+from pathlib import Path
+
+DESIGN = "cangw"
+SUPPLY_USE = {"VDD_SW": "POWER", "VDD_AON": "POWER", "VSS": "GROUND"}
+TAP_LAYER = "TopMetal2"
+ROUTING_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
+MODES = ("func", "sleep", "shift")
+CORNERS = ("slow", "fast")
+TOLERANCE = 0.005
+
+# An absolute path of this machine, as opposed to a hierarchical pin name.
+MACHINE_PATH = re.compile(r'(?:^|[\s"{\[=])/(?:opt|usr|var|tmp|home|root|work|etc|mnt)\b')
+
+
+def read_abstract(path):
+    macro = {"size": None, "pins": {}, "obstructions": []}
+    pin = None
+    port = None
+    in_obstructions = False
+    layer = None
+    for raw in open(path):
+        words = raw.replace(";", " ").split()
+        if not words:
+            continue
+        key = words[0]
+        if key == "SIZE":
+            macro["size"] = (float(words[1]), float(words[3]))
+        elif key == "PIN":
+            pin = {"direction": None, "use": "SIGNAL", "ports": []}
+            macro["pins"][words[1]] = pin
+        elif key == "DIRECTION" and pin is not None:
+            pin["direction"] = words[1]
+        elif key == "USE" and pin is not None:
+            pin["use"] = words[1]
+        elif key == "PORT":
+            port = []
+            pin["ports"].append(port)
+        elif key == "OBS":
+            in_obstructions = True
+        elif key == "LAYER":
+            layer = words[1]
+        elif key == "RECT":
+            rect = (layer, *(float(value) for value in words[1:5]))
+            if in_obstructions:
+                macro["obstructions"].append(rect)
+            elif port is not None:
+                port.append(rect)
+        elif key == "END":
+            if in_obstructions:
+                in_obstructions = False
+            elif port is not None:
+                port = None
+            elif pin is not None and len(words) > 1:
+                pin = None
+    return macro
+
+
+def read_layout_pins(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) / units for value in re.search(
+        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    section = text[text.index("\nPINS "):text.index("END PINS")]
+    pins = {}
+    for entry in re.split(r"\n\s*- ", section)[1:]:
+        name = entry.split()[0]
+        net = re.search(r"\+ NET (\S+)", entry).group(1)
+        direction = re.search(r"\+ DIRECTION (\S+)", entry)
+        use = re.search(r"\+ USE (\S+)", entry)
+        shapes = []
+        for port in re.split(r"\+ PORT", entry):
+            shape = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
+            place = re.search(r"\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", port)
+            if not shape or not place:
+                continue
+            if place.group(3) != "N":
+                raise ValueError(f"pin {name} is placed with orientation {place.group(3)}, which this check does not read")
+            x, y = int(place.group(1)), int(place.group(2))
+            x0, y0, x1, y1 = (int(value) for value in shape.groups()[1:])
+            shapes.append((shape.group(1), (x + x0) / units, (y + y0) / units, (x + x1) / units, (y + y1) / units))
+        pins.setdefault(net, {"direction": direction.group(1) if direction else None,
+                              "use": use.group(1) if use else "SIGNAL", "shapes": []})
+        pins[net]["shapes"].extend(shapes)
+    return die, pins
+
+
+def centre(rect):
+    return rect[0], round((rect[1] + rect[3]) / 2, 3), round((rect[2] + rect[4]) / 2, 3)
+
+
+def same_points(first, second):
+    first = sorted(first, key=lambda point: (point[1], point[2]))
+    second = sorted(second, key=lambda point: (point[1], point[2]))
+    return len(first) == len(second) and all(
+        a[0] == b[0] and abs(a[1] - b[1]) < TOLERANCE and abs(a[2] - b[2]) < TOLERANCE
+        for a, b in zip(first, second))
+
+
+def check_abstract(lef_path, def_path, config_path):
+    failures = []
+    macro = read_abstract(lef_path)
+    die, layout = read_layout_pins(def_path)
+    with open(config_path, "rb") as handle:
+        sources = tomllib.load(handle).get("power", {}).get("sources", {})
+
+    size = (die[2] - die[0], die[3] - die[1])
+    if macro["size"] is None or any(abs(a - b) > TOLERANCE for a, b in zip(macro["size"], size)):
+        failures.append(f"LEF size {macro['size']} is not the die {size}")
+
+    # obstructions over the routing layers, inside the outline
+    blocked = {rect[0] for rect in macro["obstructions"]}
+    for layer in ROUTING_LAYERS:
+        if layer not in blocked:
+            failures.append(f"LEF has no obstruction on {layer}")
+    outside = [rect for rect in macro["obstructions"]
+               if rect[1] < -TOLERANCE or rect[2] < -TOLERANCE
+               or rect[3] > size[0] + TOLERANCE or rect[4] > size[1] + TOLERANCE]
+    if outside:
+        failures.append(f"LEF has {len(outside)} obstructions outside the outline, such as {outside[0]}")
+
+    # signal pins against the final layout
+    signals = {name: pin for name, pin in macro["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    layout_signals = {name: pin for name, pin in layout.items() if pin["use"] not in ("POWER", "GROUND")}
+    for name in sorted(set(layout_signals) - set(signals)):
+        failures.append(f"signal pin {name} of the layout is missing from the LEF")
+    for name in sorted(set(signals) - set(layout_signals)):
+        failures.append(f"LEF pin {name} is not a pin of the layout")
+    for name in sorted(set(signals) & set(layout_signals)):
+        pin = signals[name]
+        shapes = sorted(rect for port in pin["ports"] for rect in port)
+        expected = sorted(layout_signals[name]["shapes"])
+        if pin["direction"] != layout_signals[name]["direction"]:
+            failures.append(f"pin {name} is {pin['direction']} in the LEF and {layout_signals[name]['direction']} in the layout")
+        if len(shapes) != len(expected) or any(
+                a[0] != b[0] or any(abs(p - q) > TOLERANCE for p, q in zip(a[1:], b[1:]))
+                for a, b in zip(shapes, expected)):
+            failures.append(f"pin {name} has shapes {shapes} in the LEF and {expected} in the layout")
+    print(f"handoff: LEF has {len(signals)} signal pins, the layout {len(layout_signals)}")
+
+    # supply taps against the layout and the sign-off feed points
+    for supply, use in SUPPLY_USE.items():
+        pin = macro["pins"].get(supply)
+        taps = [centre(port[0]) for port in pin["ports"] if port] if pin else []
+        layout_taps = [centre(rect) for rect in layout.get(supply, {}).get("shapes", [])]
+        feeds = [tuple(point) for point in sources.get(supply, [])]
+        print(f"handoff: {supply} has {len(taps)} tap pins in the LEF, {len(layout_taps)} in the layout, "
+              f"{len(feeds)} sources in {config_path}")
+        if pin is None:
+            failures.append(f"supply {supply} has no pin in the LEF")
+            continue
+        if pin["use"] != use:
+            failures.append(f"supply pin {supply} has USE {pin['use']}, not {use}")
+        if any(len(port) != 1 or port[0][0] != TAP_LAYER for port in pin["ports"]):
+            failures.append(f"supply pin {supply} has a port that is not one {TAP_LAYER} shape")
+        if not same_points(taps, layout_taps):
+            failures.append(f"the LEF taps of {supply} are not the layout's: {sorted(taps)}")
+        if not feeds or not same_points(taps, feeds):
+            failures.append(f"the LEF taps of {supply} are not its sign-off sources: {sorted(taps)}")
+    for name, pin in macro["pins"].items():
+        if pin["use"] in ("POWER", "GROUND") and name not in SUPPLY_USE:
+            failures.append(f"LEF has a supply pin {name} that the block does not have")
+    return failures
+
+
+def netlist_ports(netlist_path):
+    header = []
+    with open(netlist_path) as netlist:
+        for line in netlist:
+            if line.lstrip().startswith(("wire", "sg13g2_", "RM_", "assign")):
+                break
+            header.append(line)
+    text = "".join(header)
+    if not re.search(rf"^module {DESIGN}\b", text, re.MULTILINE):
+        raise ValueError(f"{netlist_path} does not begin with module {DESIGN}")
+    return re.findall(r"^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\S+);", text, re.MULTILINE)
+
+
+def write_wrapper(ports, path):
+    names = [name for _, _, name in ports]
+    lines = [f"module {DESIGN}_wrapper ({', '.join(names)});"]
+    lines += [f"  {direction} {width or ''}{name};" for direction, width, name in ports]
+    lines.append(f"  {DESIGN} u_block ({', '.join(f'.{name}({name})' for name in names)});")
+    lines.append("endmodule")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def run_timer(timer, script, environment, log_path):
+    result = subprocess.run(shlex.split(timer) + [script], env=environment, capture_output=True, text=True)
+    Path(log_path).write_text(result.stdout + result.stderr)
+    lines = (result.stdout + result.stderr).splitlines()
+    start = next((index for index, line in enumerate(lines) if line.startswith("read back: start")), None)
+    failures = []
+    if result.returncode != 0 or "read back: done" not in lines:
+        failures.append(f"the timer did not finish (exit {result.returncode}); see {log_path}")
+    if start is None:
+        return failures, lines
+    for line in lines[start:]:
+        if re.match(r"(Warning|Error|\[WARNING|\[ERROR)", line) or line.startswith("read back: unconnected"):
+            failures.append(line.strip())
+    return failures, lines
+
+
+def check_timing(handoff, timer, environment, work):
+    failures = []
+    netlist = handoff / f"{DESIGN}.v"
+    ports = netlist_ports(netlist)
+    wrapper = work / f"{DESIGN}_wrapper.v"
+    write_wrapper(ports, wrapper)
+    script = str(Path(__file__).with_suffix(".tcl"))
+    bits = 0
+    for _, width, _ in ports:
+        ends = re.findall(r"\d+", width)
+        bits += abs(int(ends[0]) - int(ends[1])) + 1 if ends else 1
+
+    for corner in CORNERS:
+        model = handoff / f"{DESIGN}_{corner}.lib"
+        if not model.exists():
+            failures.append(f"timing model {model} is missing")
+            continue
+        found, lines = run_timer(timer, script, {**environment, "CHECK_MODEL": str(model), "CHECK_WRAPPER": str(wrapper)},
+                                 work / f"read_back_{corner}.log")
+        counted = [line for line in lines if line.endswith("model pins")]
+        print(f"handoff: {model.name} read with {len(ports)} netlist ports ({bits} bits): "
+              f"{counted[0].split(': ')[1] if counted else 'no pins read'}, {len(found)} faults")
+        if counted and int(counted[0].split()[2]) != bits:
+            found.append(f"the model has {counted[0].split()[2]} pins and the netlist {bits} port bits")
+        failures += [f"{model.name}: {line}" for line in found]
+
+    for mode in MODES:
+        sdc = handoff / f"{DESIGN}_{mode}.sdc"
+        if not sdc.exists():
+            failures.append(f"constraints {sdc} are missing")
+            continue
+        text = sdc.read_text()
+        for number, line in enumerate(text.splitlines(), 1):
+            if re.match(r"\s*source\b", line):
+                failures.append(f"{sdc.name} line {number} sources a file")
+            if MACHINE_PATH.search(line):
+                failures.append(f"{sdc.name} line {number} names a path of this machine")
+        found, lines = run_timer(timer, script, {**environment, "CHECK_SDC": str(sdc), "CHECK_NETLIST": str(netlist)},
+                                 work / f"read_back_{mode}.log")
+        clocks = [line for line in lines if line.endswith(" clocks")]
+        print(f"handoff: {sdc.name} read on {netlist.name}: "
+              f"{clocks[0].split(': ')[1] if clocks else 'not read'}, {len(found)} faults")
+        failures += [f"{sdc.name}: {line}" for line in found]
+    return failures
+
+
+def main(handoff, def_path, config_path, timer):
+    handoff = Path(handoff)
+    failures = []
+    lef = handoff / f"{DESIGN}.lef"
+    if lef.exists():
+        failures += check_abstract(lef, def_path, config_path)
+    else:
+        failures.append(f"abstract {lef} is missing")
+    work = handoff / "check"
+    work.mkdir(exist_ok=True)
+    failures += check_timing(handoff, timer, dict(os.environ), work)
+    for failure in failures:
+        print(f"FAIL: {failure}")
+    print(f"handoff views: {'FAIL' if failures else 'PASS'}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(*sys.argv[1:5]))
