@@ -14,7 +14,7 @@ RC_SCALE_fast = 0.89
 
 TIMER = sta -no_init -exit
 
-.PHONY: handoff check-handoff
+.PHONY: handoff check-handoff abstract-picture
 
 handoff: final
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_WORK)
@@ -54,3 +54,7 @@ check-handoff:
 	status=$$?; cat $(FLOW_BUILD)/handoff_check.log; \
 	[ $$status -eq 0 ] && tail -1 $(FLOW_BUILD)/handoff_check.log | grep -q "handoff views: PASS"
 
+# picture of the abstract for the integration notes
+PYTHON_EXE ?= python3
+abstract-picture:
+	$(PYTHON_EXE) scripts/abstract_picture.py $(HANDOFF_DIR)/cangw.lef doc/abstract.png
