@@ -12,7 +12,7 @@ EXTRACTION_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 RC_SCALE_slow = 1.11
 RC_SCALE_fast = 0.89
 
-TIMER = sta -no_init -exit
+TIMER = $(LAYOUT)
 
 .PHONY: handoff check-handoff abstract-picture
 

@@ -201,6 +201,12 @@ def run_timer(timer, script, environment, log_path):
     if start is None:
         return failures, lines
     for line in lines[start:]:
+        # The models are written in func mode, where scan_out is held low, so
+        # its eight pins have no timing arcs; any other pin without one fails.
+        if re.search(r"STA-9716\].* pin scan_out\[\d\] of \w+ has no timing group", line):
+            more = re.search(r"in (\d+) more place", line)
+            if int(more.group(1) if more else 0) + 1 <= 8:
+                continue
         if re.match(r"(Warning|Error|\[WARNING|\[ERROR)", line) or line.startswith("read back: unconnected"):
             failures.append(line.strip())
     return failures, lines

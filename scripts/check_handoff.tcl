@@ -1,8 +1,16 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
 
+# cell views, so that the netlists link as in a layout session
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $macros {
+  read_lef $platform/lef/$macro.lef
+}
+
 # a timing model in a netlist that joins every port of the block
 if {[info exists ::env(CHECK_MODEL)]} {
+  read_lef [file join [file dirname $::env(CHECK_MODEL)] cangw.lef]
   puts "read back: start"
   read_liberty $::env(CHECK_MODEL)
   read_verilog $::env(CHECK_WRAPPER)
