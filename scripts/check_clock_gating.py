@@ -22,9 +22,12 @@ def read_instances(path):
 
 
 def unit_of(name):
-    parts = name.split(".")
-    depth = UNIT_DEPTH.get(parts[0], 1)
-    return ".".join(parts[:depth]) if len(parts) > depth else parts[0]
+    parts = name.split(".")[:-1]
+    for index, part in enumerate(parts):
+        if part.startswith("u_"):
+            depth = UNIT_DEPTH.get(part, 1)
+            return ".".join(parts[index:index + depth])
+    return parts[0] if parts else "top"
 
 
 def group_of(name):
