@@ -9,7 +9,7 @@ SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 NETLIST_MODELS = $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v \
 	$(foreach macro,$(MACRO_MASTERS),$(SRAM_MODELS)/$(macro).v) \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-OWN_CHECKS = check-clock-gating check-scan check-reset check-insertion check-domains check-tm2 check-antenna-diodes check-taps
+OWN_CHECKS = check-clock-gating check-scan check-reset check-sleep-wake check-insertion check-domains check-tm2 check-antenna-diodes check-taps
 
 .PHONY: signoff own-checks drc-full routed-picture $(OWN_CHECKS)
 
@@ -57,6 +57,26 @@ check-reset:
 	@$(SIMULATE) reset_known_tb scripts/reset_known_tb.sv $(FINAL_NETLIST) $(NETLIST_MODELS) > $(CHECK_DIR)/reset_known.log 2>&1; \
 	status=$$?; grep -E "^(reset|four-state|FAIL)" $(CHECK_DIR)/reset_known.log | head -20; \
 	[ $$status -eq 0 ] && grep -q "four-state reset: PASS" $(CHECK_DIR)/reset_known.log
+
+# sleep and wake through the selective wake on channels 0 and 1, the switched domain
+# unknown while its supply is off
+SLEEP_WAKE_BENCH = model/cangw_model_frame.sv model/cangw_model.sv tb/cangw_tb_pkg.sv tb/can_line.sv \
+	tb/host_source.sv tb/host_sink.sv tb/ring_master.sv scripts/sleep_wake_tb.sv
+
+check-sleep-wake:
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/sleep_wake_domains.py $(FINAL_NETLIST) $(CHECK_DIR)/sleep_wake_netlist.v \
+	  $(CHECK_DIR)/sleep_wake_domains.sv $(NETLIST_MODELS) > $(CHECK_DIR)/sleep_wake_domains.log 2>&1; \
+	status=$$?; domains=$$status; cat $(CHECK_DIR)/sleep_wake_domains.log; \
+	for channel in 0 1; do \
+	  [ $$domains -eq 0 ] || break; \
+	  log=$(CHECK_DIR)/sleep_wake_$$channel.log; \
+	  $(SIMULATE) sleep_wake_tb $(SLEEP_WAKE_BENCH) $(CHECK_DIR)/sleep_wake_domains.sv \
+	    $(CHECK_DIR)/sleep_wake_netlist.v $(NETLIST_MODELS) +wake_channel=$$channel > $$log 2>&1 || status=1; \
+	  grep -E "FAIL|^sleep-wake: [0-9]" $$log | head -20; \
+	  grep -q "^sleep-wake: PASS" $$log || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "sleep-wake: PASS"; else echo "sleep-wake: FAIL"; exit 1; fi
 
 # clk insertion delay at every register and macro clock pin, each mode and corner
 check-insertion:
