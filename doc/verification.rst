@@ -150,3 +150,34 @@ are not yet covered:
   the scan shift simulation of the sign-off scripts.
 * The eight runs took 27.8 s together in the sign-off of the frozen RTL,
   and about 36 s on a loaded machine, close to the 40 s budget.
+
+Sleep and wake on the final netlist
+-----------------------------------
+
+``make check-sleep-wake`` (part of ``make signoff``) runs the final routed
+netlist with the SRAM models in the four-state simulator, with both clocks
+at their periods and the test controls low. It reuses the testbench's
+outside nodes, host stream models, ring master and reference model. Each
+of two runs boots, loads the profiles and tables over the ring, sends
+traffic on channels 2 to 5 and from the host, and then writes the sleep
+command while channel 2 receives a 64-byte frame and a host frame waits in
+the transmit queue of channel 5. In ``SLEEP`` a frame whose identifier is
+outside the wake filter is sent on the wake channel and must not wake the
+block, then a matching frame must. The first run wakes on channel 0, the
+second on channel 1. After power-up the tables are loaded again and the
+traffic and counters must match the reference model.
+
+The testbench's load switch lowers ``pwr_good`` 2 us after ``pwr_sw_en``
+falls and raises it 1 us after ``pwr_sw_en`` rises. From the fall of
+``pwr_good`` to its rise every flop, latch, clock gate and SRAM macro of
+the switched domain has unknown outputs, and its data inputs are unknown
+too, so that it starts the switched reset in an unknown state. The macros
+also lose their contents. A script finds these cells in the netlist by
+type and by instance name outside ``u_aon``, and puts each on a wrapper of
+the kit's model in a copy of the netlist. Forcing the same outputs made
+the simulator about a hundred times slower.
+
+At every edge of ``clk`` and ``ring_clk`` after the first reset, no output
+port and no net that a cell of ``u_aon`` drives into the switched domain
+(159 in the current layout) may be unknown. The two runs take about a
+minute together.

@@ -26,6 +26,11 @@ TopMetal2 spacing          two 6 um lines 4 um apart over 60 um; a   ``TM2.bR: F
                                                                      passed
 taps                       the configuration without supply sources  ``FAIL: the sources of VDD_SW are not its pins``
                                                                      with the lines to use
+sleep and wake             final netlist with the isolation input    ``FAIL unknown at a ring_clk edge (supply off):
+                           of the ``can_tx[5]`` clamp tied low       ports can_tx=1111111111x11111; always-on
+                                                                     outputs net8934
+                                                                     (u_aon.u_clamp.g_can_tx[5].u_clamp.u_cell/X)``,
+                                                                     ``sleep-wake: FAIL`` in both runs
 ========================== ========================================= ===============================================
 
 The scan shift test checks that every chain carries a random sequence
