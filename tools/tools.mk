@@ -16,7 +16,7 @@ SIMULATOR_VERSION = poppy --version
 
 # four-state simulation: top module, then sources and plusargs; the kit's cell
 # models run without their timing
-SIMULATE = poppy sim -nospecify --top
+SIMULATE = poppy sim -nospecify --threads 2 --build-threads 2 --top
 
 # repair of the routed layout on its extracted wires, after detailed routing
 export POST_DETAIL_ROUTE_TCL = $(abspath tools/routed_repair.tcl)
