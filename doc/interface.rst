@@ -130,6 +130,12 @@ and makes the quantum one cycle longer whenever the sum reaches ``den``,
 so the average is exact. A bit has ``1 + tseg1 + tseg2`` quanta, with
 the sample point after ``1 + tseg1``.
 
+The sum carries over from bit to bit and through every synchronization,
+and its value when the channel is enabled is not specified, so which
+quanta of a bit are the longer ones is free. Each quantum lasts ``presc``
+or ``presc + 1`` cycles, and of ``den`` successive quanta that no
+synchronization cuts short, exactly ``num`` are longer.
+
 ============ =========== ======= ====== ==== ==== ====== ======
 Rate         clocks/bit  quanta  presc  num  den  tseg1  tseg2
 ============ =========== ======= ====== ==== ==== ====== ======
@@ -157,7 +163,24 @@ own falling edge at the start of the ``res`` bit to the same edge at
 data phase a transmitted bit is checked at the secondary sample point,
 that many data quanta after the bit's start. The point therefore lies
 within one data quantum of the delay plus ``tdc_offset`` cycles, and it
-must lie less than four data bits after the bit's start. Setting
+must lie less than four data bits after the bit's start.
+
+The exact edge follows from the data quantum grid and the receive
+synchronizer. ``can_rx`` passes a two-stage synchronizer, so a value
+taken on a ``clk`` edge is seen two cycles later. The data quantum grid
+restarts on the edge on which ``can_tx`` falls at the start of ``res``
+(edge 0) and again at the sample point of ``BRS``, so every data bit
+starts on a quantum boundary. When the fall is first taken from
+``can_rx`` on edge ``m``, the compensation is the number of data quanta
+that end from edge 0 up to edge ``m + 2 + tdc_offset``. A transmitted
+data bit is compared with ``can_rx`` as taken two cycles before the end
+of that many data quanta after the bit's start. With data quanta of
+``q`` whole cycles, a bit that starts on edge ``s`` is therefore compared
+with ``can_rx`` taken on edge
+``s + q * floor((m + 2 + tdc_offset) / q) - 2``. With quanta of two
+lengths the edge also depends on where the longer quanta fall.
+
+Setting
 ``tdc_enable`` while the channel sends a frame causes no error in that
 frame, because the delay is measured only at a ``res`` bit, so the
 compensation starts with the next frame.

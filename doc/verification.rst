@@ -56,9 +56,13 @@ Run             Covers
                 interface chapter names
 ``timing``      exactly 8 Mbit/s exchange with outside nodes at both ends of the
                 oscillator tolerance, the shortest data bit after resynchronization,
-                one 500 kbit/s exchange, a disturbance at the secondary sample point
-                at line delays of 0 and 150 ns on all sixteen channels, edges
-                displaced beyond SJW, ``tdc_enable`` set during a frame
+                one 500 kbit/s exchange, a one-cycle disturbance of ``can_rx`` on the
+                exact edge of the secondary sample point and one data quantum either
+                side, at data quanta of one and two cycles and line delays from 0.5
+                to 30.5 cycles, a disturbance within a cycle of the point at 8 Mbit/s
+                and line delays of 0 and 150 ns, the length of the block's nominal
+                bits against the quantum rule, edges displaced beyond SJW,
+                ``tdc_enable`` set during a frame
 =============== ===================================================================
 
 Every run passes on the current design. A run that failed would be listed
@@ -80,24 +84,32 @@ Mutant survivors
 ----------------
 
 In the sign-off's draw, four of the 30 mutants over all modules and one
-of the 20 in control logic survive. None was proved harmless; the reasons
-come from reading the RTL.
+of the 20 in control logic survive. One was proved harmless with the
+equivalence checker. The reasons for the others come from reading the
+RTL, and an unconstrained proof cannot settle them.
 
 =================================================== =========================================
-Mutant                                              Why no test sees it
+Mutant                                              Status
 =================================================== =========================================
+test-mode term of the ``scan_out`` clamp            proved: the mutated RTL, synthesized,
+                                                    is equivalent to the RTL with
+                                                    ``scan_out`` compared, because the RTL's
+                                                    switched-domain scan outputs are
+                                                    constant 0
 ``can_sort`` fill count not reset                   the queue logic rebuilds it within 32
                                                     cycles of reset, before any channel can
-                                                    be enabled over the ring
+                                                    be enabled over the ring; the checker
+                                                    gives no answer
 ``can_engine`` stage-2 fixed-stuff flag not reset   read only with a stage valid bit that is
-                                                    reset, and reloaded every cycle
+                                                    reset, and reloaded every cycle; the
+                                                    checker gives no answer, for the whole
+                                                    block and for ``can_engine`` alone
 data prescaler's sum set to 1 while disabled        only moves where the one-cycle-longer
                                                     quanta fall, which the interface chapter
-                                                    leaves open
-test-mode term of the ``scan_out`` clamp            the RTL's switched-domain scan outputs
-                                                    are constant 0
+                                                    leaves free
 zero test of the front end's shadow counter         the counter is reloaded before it can
-(control draw)                                      reach zero under the timing rules
+(control draw)                                      reach zero unless nominal phase segment
+                                                    2 breaks the timing rules
 =================================================== =========================================
 
 Known weaknesses
@@ -124,12 +136,12 @@ are not yet covered:
 * Ordering checks accept 2 us between near-simultaneous frames and a 10 us
   margin for a copy to count as queued, because the interface chapter gives
   no latency from the sixth end-of-frame bit to a queued copy.
-* The secondary sample point is hit by inverting ``can_rx`` for three
-  cycles centred on the line delay plus ``tdc_offset`` after the bit's
-  start, because the front end places the point on the data quantum grid.
-  A point moved by one cycle is not caught. Only ``tdc_offset`` 8, line
-  delays of 0 and 20 cycles and the first recessive data bit of a frame
-  are used.
+* The secondary sample point is checked on its exact ``clk`` edge only for
+  data quanta of whole cycles. At 8 Mbit/s, whose quanta alternate between
+  one and two cycles, the edge depends on where the longer quanta fall,
+  which the interface chapter leaves free, so ``can_rx`` is inverted for
+  three cycles around the line delay plus ``tdc_offset``. Only
+  ``tdc_offset`` 8 and the first recessive data bit of a frame are used.
 * Setting ``tdc_enable`` within a frame is tried once per channel, by a
   write that lands in the data phase, at a line delay of 40 ns after a
   frame at 0 ns. It is cleared only after a data phase has ended, and
@@ -148,8 +160,9 @@ are not yet covered:
 * Only the always-on scan chain is shifted in the testbench, with a single
   one after a flush of 2000 cycles. The eight chains on ``clk`` are left to
   the scan shift simulation of the sign-off scripts.
-* The eight runs took 27.8 s together in the sign-off of the frozen RTL,
-  and about 36 s on a loaded machine, close to the 40 s budget.
+* The eight runs simulate 1.06 million ``clk`` cycles together, and took
+  24 s in the sign-off on a lightly loaded machine. The time grows by half
+  when the machine is busy, close to the 40 s budget.
 
 Sleep and wake on the final netlist
 -----------------------------------
