@@ -10,25 +10,77 @@ streams and a place on the chip's register ring.
 Hand-off views
 --------------
 
-No make target writes these views yet. Only the GDS and the final netlist
-are built from a clean checkout, by ``make final``. The LEF, Liberty,
-SPEF and SDC listed below are planned views.
+``make handoff`` builds every view from a clean checkout, from the final
+layout of the flow, into ``handoff/`` of the flow's build folder, and
+``make check-handoff`` reads them back.
 
-============== ===============================================================
-View           Contents
-============== ===============================================================
-GDS            the final layout, merged with the standard cells and SRAM
-               macros
-LEF            abstract with outline, signal pins, obstructions on Metal1 to
-               Metal5, and the TopMetal2 tap pins of ``VDD_SW`` (5),
-               ``VDD_AON`` (4) and ``VSS`` (9)
-Liberty        timing model of the block at the slow and fast corners
-Netlist        final netlist with the scan chains stitched
-SPEF           parasitics extracted from the final layout
-SDC            one file for each mode: ``func``, ``sleep`` and ``shift``
-UPF            the domains PD_SW and PD_AON, their supplies, and the
-               isolation that the block's own clamps provide
-============== ===============================================================
+======================== ===================================================== ==================================================
+File                     Contents                                              How it is made
+======================== ===================================================== ==================================================
+``cangw.gds``            final layout, merged with the standard cells and the  copy of the flow's final GDS
+                         SRAM macros
+``cangw.v``              final netlist with every cell, the scan chains        written from the final database
+                         stitched, no supply pins
+``cangw_logic.v``        the same without physical-only cells (fill, tap,      written from the final database without the
+                         antenna diodes)                                       physical-only masters
+``cangw.lef``            abstract: outline, 213 signal pins, obstructions on   abstract writer of the layout tool, with exact
+                         Metal1 to Metal5 (exact within 2 um of the edge),     shapes near the edge
+                         TopMetal1 and TopMetal2 blocked, and the TopMetal2
+                         tap pins of ``VDD_SW`` (5), ``VDD_AON`` (4) and
+                         ``VSS`` (9)
+``cangw_slow.lib``,      timing models of the block at the slow and fast       one session for each corner with only that
+``cangw_fast.lib``       corners, with arcs, checks and clock tree latency     corner's libraries and SPEF loaded, from the
+                                                                               ``func`` SDC without the clock ports' driving
+                                                                               cell
+``cangw_slow.spef``,     parasitics of the final layout, slow with maximum and the flow's extraction rules, scaled by 1.11 and
+``cangw_fast.spef``      fast with minimum RC                                  0.89, the spread of the kit's own maximum and
+                                                                               minimum extraction rules over its nominal ones
+``cangw_func.sdc``,      the constraints of each mode, written out whole:      the committed mode SDC read on the final
+``cangw_sleep.sdc``,     clocks propagated, port budgets against the mean      database at the slow corner and written again,
+``cangw_shift.sdc``      clock arrival, case analysis, exceptions, derates,    so that no file is sourced and no path of the
+                         loads and drivers                                     build machine appears
+``cangw.upf``            the domains PD_SW and PD_AON, their supplies and      copy of the flow's UPF
+                         power states
+======================== ===================================================== ==================================================
+
+The read-back compares the abstract's outline, signal pins and tap pins
+with the final DEF and with the supply feed points of the sign-off
+configuration, and reads each timing model and each SDC in the timer
+against the final netlist. Any object that is not found fails it.
+
+.. image:: abstract.png
+   :alt: abstract of cangw with the supply taps
+
+The abstract with the taps of both rails (``make abstract-picture``).
+
+The timing models are written in ``func`` mode. Paths that the SDC bounds
+with a maximum delay or declares false (``pwr_sw_en``, ``wake_irq`` and
+the bounds between the two clocks) are left out of the models, and
+``scan_out`` has no arcs there because it is held low. The chip times
+these ports from the SDC of each mode. A model's insertion delay is only
+counted with propagated clocks at the chip.
+
+Pins
+----
+
+Signal pins lie on Metal2 (south edge) and Metal3 (west and east edges).
+Their exact places are in the LEF.
+
+=========== ===============================================================
+Edge        Pins, from west to east or from south to north
+=========== ===============================================================
+south       ``can_rx[15:0]``, ``scan_in[7:0]`` and ``scan_aon_in`` toward
+            the west; ``can_tx[15:0]`` and ``host_in_data[63:0]``,
+            ``host_in_first``, ``host_in_last``, ``host_in_valid``; ``clk``
+            and ``core_rst_n`` at the centre of the edge; ``pwr_good``,
+            ``test_mode``, ``pwr_sw_en``, ``scan_en``, ``wake_irq``,
+            ``scan_out[7:0]``; ``host_in_ready``, ``host_out_valid``,
+            ``host_out_ready``, ``host_out_data[63:0]``,
+            ``host_out_first``, ``host_out_last`` toward the east
+west        ``ring_rst_n``, ``ring_in_frame``, ``ring_in[7:0]``,
+            ``ring_clk``, all within the always-on strip
+east        ``ring_out[7:0]``, ``ring_out_frame``, within the always-on strip
+=========== ===============================================================
 
 Supplies
 --------
@@ -40,6 +92,20 @@ inside the always-on strip, each with a ``VSS`` tap beside it. The chip
 grid joins the taps on TopMetal2. Chip straps that run beside the block's
 TopMetal2 shapes keep the kit's TM2.bR spacing, as the block's own grid
 does (Specification, Power grid).
+
+The taps are TopMetal2 pins, 6 um deep from the die edge. The die is
+2,639.41 x 1,767.15 um with its origin at the south-west corner.
+
+=========== ===== ========== ==================================================
+Supply      Edge  Width (um) Centres, x (um)
+=========== ===== ========== ==================================================
+``VDD_SW``  north 8          446.08, 1,296.08, 2,196.08
+``VDD_SW``  south 8          896.08, 1,746.08
+``VDD_AON`` south 3          321.08, 971.08, 1,671.08, 2,321.08
+``VSS``     north 8          430.08, 1,280.08, 2,180.08
+``VSS``     south 8          330.08, 980.08, 1,680.08, 2,330.08
+``VSS``     south 3          910.08, 1,760.08
+=========== ===== ========== ==================================================
 
 The block's static drop limit (Specification, Power grid) is measured from
 its own taps. The drop in the chip grid up to the taps adds to it, so the
@@ -130,6 +196,29 @@ Software
   wait and 64 cycles (1.28 us) of settling after ``pwr_good``. Software
   raises them if the load switch is slower.
 
+Power sequencing with the load switch
+-------------------------------------
+
+The sequencer in the always-on strip owns the switched supply. Its states,
+outputs and waits are given in the Interface chapter (Power sequencer).
+Seen from the load switch, it works as follows.
+
+* After ``ring_rst_n`` and after a wake, ``pwr_sw_en`` is high. The
+  sequencer waits for ``pwr_good`` for at most the ``SEQ_TIMEOUT`` wait,
+  then lets the supply settle for the settle time, then releases the
+  switched reset and, once the switched domain reports ready, the
+  isolation. The streams open after that.
+* A sleep command first asks both streams to stop at a frame boundary,
+  then stops them, isolates every output of the switched domain, resets
+  it and lowers ``pwr_sw_en``. The sequencer waits for ``pwr_good`` to
+  fall and then rests in ``SLEEP``.
+* A wake match on channel 0 or 1, a wake command over the ring or a
+  latched wake raises ``pwr_sw_en`` again, and power-up runs as above.
+  The switched domain starts from reset, so its configuration is loaded
+  again over the ring.
+* A missed ``pwr_good`` edge leads to ``FAULT`` with ``pwr_sw_en`` low.
+  A retry command over the ring starts the sequence again.
+
 Board
 -----
 
@@ -167,3 +256,21 @@ Shift runs at 25 MHz with ``scan_en`` high, through eight chains on
 ``clk`` (``scan_in[7:0]`` to ``scan_out[7:0]``) and one chain on
 ``ring_clk`` (``scan_aon_in`` to ``scan_aon_out``). ``scan_out`` is low
 whenever ``test_mode`` is low.
+
+What was not checked
+--------------------
+
+* The chip-level timing of the block through its timing models has not
+  been run. The models hold ``func`` mode only, and the SPEF corners are
+  the nominal extraction scaled by the kit's spread, not extractions of
+  their own.
+* Pin access from the chip's router to the abstract's pins has not been
+  tried. TopMetal1 and TopMetal2 are blocked over the whole block, so chip
+  straps join the taps at the north and south edges only.
+* The static drop is measured from the block's own taps. The drop in the
+  chip grid up to the taps is not included.
+* The four-state sleep and wake simulation makes the switched domain's
+  state cells and SRAM outputs unknown while it is off, not its
+  combinational cells, and uses one fixed pair of load-switch delays.
+* No silicon exists. Every figure comes from the runs recorded in the
+  repository.
