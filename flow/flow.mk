@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 FLOW_BUILD ?= build/flow
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= 6
 ifeq ($(origin DESIGN_RTL),undefined)
 DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || echo $(sort $(wildcard rtl/*.sv)))
 endif
