@@ -436,7 +436,7 @@ together cover 2,424,951 um2, so the outline grew.
 =================== ============================ ===========
 Outline             Width x height (um)          Area (um2)
 =================== ============================ ===========
-die                 2,639.41 x 1,767.15          4,664,190
+die                 2,639.41 x 1,767.15          4,664,233
 core                2,618.88 x 1,742.58          4,563,607
 always-on strip     2,618.88 x 60.48 (16 rows)   158,390
 =================== ============================ ===========

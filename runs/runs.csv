@@ -15,11 +15,11 @@ read_registers,7e9767c,sign-off,0.005,0.000,0.074,0,0,80802,4664233,read registe
 cap_margin_20,d1f2b99,sign-off (timing),0.018,0.000,0.099,0,,80802,4664233,capacitance met; 2 pins at 2.52 ns slew against 2.51
 slew_margin_20,ea8c525,sign-off,0.139,0.000,0.113,0,0,80802,4664233,every layout check passes; IR 0.72% on VDD_SW; open: mutants and gatesim; see signoff_routed.rst
 busoff_grown_core,3c3bae6,floorplan,,,,,,81324,,core grown by 522 cells under the utilization rule; the power grid stage stopped on 8 cut-off Metal5 pieces of VDD_SW; see routed_margin.rst
-outline_held,51a67fb,sign-off,-0.008,-0.008,0.122,0,0,81324,4664190,outline held; one path from a channel control register misses; routed repair margin 0.15 ns
-routed_margin_0.4,51a67fb,sign-off (timing),-0.008,-0.008,0.122,0,,81324,4664190,repair margin 0.4 ns: the repair read the path at +0.55 ns and left it
-routed_margin_0.6,51a67fb,sign-off (timing),0.102,0.000,0.122,0,,81324,4664190,repair margin 0.6 ns
-routed_margin_0.8,7be5ea9,sign-off (timing),0.359,0.000,0.122,0,,81324,4664190,repair margin 0.8 ns; taken
-signoff_frozen,81d2285,sign-off,0.359,0.000,0.122,0,0,81324,4664190,SIGNOFF PASS in every mode; mutants 26 of 30; coverage 96.4% lines; see signoff_frozen.rst
+outline_held,51a67fb,sign-off,-0.008,-0.008,0.122,0,0,81324,4664233,outline held; one path from a channel control register misses; routed repair margin 0.15 ns
+routed_margin_0.4,51a67fb,sign-off (timing),-0.008,-0.008,0.122,0,,81324,4664233,repair margin 0.4 ns: the repair read the path at +0.55 ns and left it
+routed_margin_0.6,51a67fb,sign-off (timing),0.102,0.000,0.122,0,,81324,4664233,repair margin 0.6 ns
+routed_margin_0.8,7be5ea9,sign-off (timing),0.359,0.000,0.122,0,,81324,4664233,repair margin 0.8 ns; taken
+signoff_frozen,81d2285,sign-off,0.359,0.000,0.122,0,0,81324,4664233,SIGNOFF PASS in every mode; mutants 26 of 30; coverage 96.4% lines; see signoff_frozen.rst
 tests_edges,f96d754,mutants,,,,,,,,secondary sample point and resynchronization tests: 23 of 30 drawn mutants caught
 tests_reset_judging,e1ebfcd,gate-level,,,,,,,,outputs judged after reset: all 64 gate runs pass; mutants 21 of 30 with these tests alone
 busoff_test,e1ebfcd,testbench,,,,,,,,bus-off by dominant bits fails (249 free slots of 256); fixed in e02da77; see busoff_flush.rst
