@@ -430,8 +430,13 @@ total      15                                    1,182,281.1
 ========== ===== =============== =============== ===========
 
 The plan assumed a die of about 2,400 x 1,600 um for 31,000 cells. The
-frozen RTL synthesizes to 80,802 cells besides the 15 macros, which
-together cover 2,424,951 um2, so the outline grew.
+RTL frozen at e02da77 synthesized to 80,802 cells besides the 15 macros,
+which together covered 2,424,951 um2, so the outline grew. It was set by
+53% at 1.5:1 on that netlist and is held since. The RTL with clock gating
+throughout synthesizes to 82,267 cells and 2,445,414 um2 with the macros,
+because each gated register keeps its data select. At exactly 53% that
+netlist would need a die of about 4,706,000 um2, over the die area goal of
+4,665,000 um2, so the held outline stays, at 53.6% at start.
 
 =================== ============================ ===========
 Outline             Width x height (um)          Area (um2)
@@ -613,7 +618,7 @@ Static IR drop               1.6% on ``VDD_SW`` and ``VDD_AON``   2% at 1.25 tim
                              at the peak workload                 grid). Sign-off, slow corner.
 Signal layers                Metal1 to Metal5                     Sign-off.
 Utilization at floorplan     53%, 1.5:1                           Floorplan. Project script on the placed
-                                                                  design.
+                                                                  design, within 1.5 points (53.6%).
 Die outline                  from 53% at 1.5:1                    2,639.41 x 1,767.15 um (Floorplan)
 ============================ ==================================== ==============================================
 
