@@ -15,7 +15,12 @@ Top testbench
 
 The testbench drives sixteen outside CAN nodes, each bit-accurate with
 stuffing, CRC-15, CRC-17 and CRC-21, acknowledgement and error frames, on
-its own oscillator. A host stream source and sink apply random
+its own oscillator. A node keeps its oscillator time exactly, but each of
+its quanta ends on the falling ``clk`` edge of the cycle that holds the
+exact time. The block takes ``can_rx`` on rising edges only, so it sees
+every bus edge in the same cycle either way, and the simulator has no time
+steps of the nodes' own between ``clk`` edges. The line delay toward
+``can_rx`` is moved the same way. A host stream source and sink apply random
 backpressure, and a ring master writes and reads registers on
 ``ring_clk``. A reference model of the block at its ports scores every
 frame, copy, drop, counter, register read and sequencer output.
@@ -25,8 +30,9 @@ Run             Covers
 =============== ===================================================================
 ``workload``    all sixteen channels, back-to-back 64-byte FD frames at 1 Mbit/s
                 nominal and exactly 8 Mbit/s data, four destinations each, one frame
-                in five from the outside node, data phases overlapped;
-                ``FIGURE data_phase_mbps`` and the steady window for power
+                in five from the outside node, data phases overlapped, in one round
+                (``+rounds=N`` for more); ``FIGURE data_phase_mbps`` and the steady
+                window for power, which is the last round
 ``frames``      classic and FD frames of every length, base and extended
                 identifiers, remote frames, rewrite, host in and out with
                 backpressure, bytes past the length zero on ``host_out``, sort
@@ -49,11 +55,15 @@ Run             Covers
                 transition tour of the sequencer's state graph with quiet outputs
                 checked, ring accesses in every state including the fault state,
                 sleep entry during ``core_rst_n``, a wake-frame edge in the
-                detector's sample cycle on channels 0 and 1, one bit shifted
-                through the always-on scan chain
+                detector's sample cycle on channels 0 and 1, a wake channel cleared
+                in ``WAKE_CTRL`` inside a matching frame and set again before its
+                end (that frame does not wake, the next matching one does), one bit
+                shifted through the always-on scan chain with ``clk`` stopped
 ``decoder``     the transition tour of the field decoder's state graph through
                 received frames, with quiet outputs checked between the points the
-                interface chapter names
+                interface chapter names; a head given in intermission bit 1 and
+                dropped by an overload frame, so that the next re-sort request for
+                the channel meets a head that the sort unit still holds as live
 ``timing``      exactly 8 Mbit/s exchange with outside nodes at both ends of the
                 oscillator tolerance, the shortest data bit after resynchronization,
                 one 500 kbit/s exchange, a one-cycle disturbance of ``can_rx`` on the
@@ -119,9 +129,22 @@ These were found by reading the testbench against the specification and
 are not yet covered:
 
 * Most runs use a 4 Mbit/s nominal profile to stay within the time budget.
-  1 Mbit/s nominal runs in ``workload``, ``timing``, the error-flag part of
-  ``errors`` and channel 0 of ``frames``; 500 kbit/s in one exchange;
-  5 Mbit/s data not at all.
+  ``errors`` and ``decoder`` use a nominal bit of 20 quanta of one cycle
+  (150 ns), with phase segment 2 less SJW at 12 cycles, one over the timing
+  rules' minimum. 1 Mbit/s nominal runs in ``workload``, ``timing``, the
+  error-flag part of ``errors`` and channel 0 of ``frames``; 500 kbit/s in
+  one exchange; 5 Mbit/s data not at all.
+* At the 150 ns nominal bit, ``frames`` failed with seed 2: copies went to
+  channels that no route names, and the host stream left its queue order.
+  The likely cause is that sixteen channels then receive short frames
+  faster than one filter search per 64 cycles can serve them, while a done
+  record may wait only four nominal bits (80 cycles). It was not
+  diagnosed, and whether the block must stay correct there is open, so
+  ``frames``, ``drops`` and ``resets`` stay at 4 Mbit/s.
+* The error flag found in the data phase at 1 Mbit/s nominal lies within
+  a few nanoseconds of the check's upper bound (nominal phase segment 2
+  plus 60 ns), depending on where the longer quanta fall. A change of the
+  run's earlier ring traffic by two writes moved it to 61 ns over.
 * With the outside nodes at exactly 8 Mbit/s the throughput figure equals
   128.000 whenever every frame is forwarded: it measures loss, not
   headroom.
@@ -160,9 +183,15 @@ are not yet covered:
 * Only the always-on scan chain is shifted in the testbench, with a single
   one after a flush of 2000 cycles. The eight chains on ``clk`` are left to
   the scan shift simulation of the sign-off scripts.
-* The eight runs simulate 1.06 million ``clk`` cycles together, and took
-  24 s in the sign-off on a lightly loaded machine. The time grows by half
-  when the machine is busy, close to the 40 s budget.
+* The eight runs simulate 0.81 million ``clk`` cycles together. With the
+  clock gates, a cycle costs about 45 us of CPU time, a quarter of it in
+  the per-slot count logic of ``can_slots``, which is evaluated on every
+  rising ``clk`` edge. On a busy machine the runs took 35 to 38 s, over the
+  30 s budget.
+* The length of ``frames`` depends on the random payloads. FD frames
+  without rate switch are kept off channel 0 (1 Mbit/s) by their
+  identifiers and list positions, because one of 64 bytes there takes
+  600 us.
 
 Sleep and wake on the final netlist
 -----------------------------------
