@@ -1,23 +1,25 @@
 Static drop maps of the three rails
 ===================================
 
-The sign-off's ir check was run alone on the routed layout of the frozen
-RTL of 81d2285, with ``--only ir -j 3``. It needs no other check before it:
-it runs the peak workload on the final netlist for the power itself, and
-took 740 s. Each rail is fed at its TopMetal2 taps alone, as
-signoff/cangw.toml gives them, at the slow corner's 1.08 V.
+The maps are drawn from the ir output of the sign-off run of the gated
+layout (the RTL of c92c7ad, built with six threads; runs/clock_gating.rst).
+The final sign-off rebuilds the identical layout. Each rail is fed at its
+TopMetal2 taps alone, as signoff/cangw.toml gives them, at the slow
+corner's 1.08 V, with the peak workload's power.
 
-============ ========== ============= ========= ================ =====================
+============ ========== ============= ========= ================ ==================================
 Rail         Power      Worst drop    Share     Mean drop (pins) Worst place (um)
-============ ========== ============= ========= ================ =====================
-``VDD_SW``   76.9 mW    7.80 mV       0.72%     7.09 mV          (1675.6, 725.4)
-``VDD_AON``  1.41 mW    0.75 mV       0.07%     0.46 mV          (16.1, 68.5)
-``VSS``      78.3 mW    4.59 mV       0.43%     3.86 mV          (1258.6, 1175.3)
-============ ========== ============= ========= ================ =====================
+============ ========== ============= ========= ================ ==================================
+``VDD_SW``   33.5 mW    4.20 mV       0.39%     3.13 mV          (818.0, 635.3), a clock buffer
+``VDD_AON``  0.50 mW    0.28 mV       0.03%     0.16 mV          (1085.9, 68.4)
+``VSS``      34.0 mW    2.45 mV       0.23%     1.68 mV          (812.9, 631.6), a clock buffer
+============ ========== ============= ========= ================ ==================================
 
-The limit is 1.6% of 1.08 V (17.3 mV) on each rail, so the switched rail
-keeps more than half of it in hand. These are the figures of the sign-off
-run of 81d2285 to the hundredth of a percent.
+The specification's limit is 2% at 1.25 times the peak workload. A static
+drop is proportional to the current, so that is 1.6% at the peak workload,
+17.3 mV of 1.08 V, which the sign-off applies on each rail. Before clock
+gating (sign-off of 81d2285) the drops were 7.80 mV (0.72%) on ``VDD_SW``,
+0.75 mV (0.07%) on ``VDD_AON`` and 4.59 mV (0.43%) on ``VSS``, at 78.3 mW.
 
 ``make ir-maps IR_RUN=FOLDER`` draws one map a rail from the voltage of
 every cell and macro supply pin in the run's ``ir/NET.voltage.csv``
@@ -27,11 +29,8 @@ marks, and the colour scale spans the rail's own range, so the three maps
 do not share one scale. The always-on strip is drawn eleven times its
 height.
 
-The switched rail's drop is spread evenly over the core: 98% of its pins lie
-between 6.1 and 7.6 mV, the least is 4.7 mV under the middle north tap, and
-the worst is in the central column between the macro stacks. The macros' own
-supply pins, the dots inside their outlines, read a few tenths of a
-millivolt below the cells beside them. ``VSS`` is worst in the middle of the
-die and best along the south edge, which holds six of its nine taps. On
-``VDD_AON`` the worst pin is the ring clock's root buffer at the strip's
-west end, beyond the westmost tap.
+The switched rail's worst pins lie in the central column between the
+macro stacks, at the clock tree's buffers west of the frame store's
+arbiters, and the least drop is under the north taps. ``VSS`` follows the
+same pattern. On ``VDD_AON`` the worst pin lies in the middle of the strip,
+between two taps.
