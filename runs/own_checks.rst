@@ -26,6 +26,14 @@ TopMetal2 spacing          two 6 um lines 4 um apart over 60 um; a   ``TM2.bR: F
                                                                      passed
 taps                       the configuration without supply sources  ``FAIL: the sources of VDD_SW are not its pins``
                                                                      with the lines to use
+clock gating               the synthesized netlist of 0352d5b,       ``FAIL 5.7% of registers behind a clock gate,
+                           before the units were gated               below 75%``, ``clock gating: FAIL``
+gate placement             the final layout of the frozen RTL        ``FAIL u_regs.u_gate_lo.u_cell: at (806.9,
+                           (81d2285's flow)                          631.3), outside its 32 registers' box``
+hand-off views             the abstract with one ``VDD_AON`` tap     ``FAIL: the LEF taps of VDD_AON are not the
+                           removed; a fast model without             layout's``; ``LEF macro cangw pin scan_en
+                           ``scan_en`` and a shift SDC that sources  missing from liberty cell``; ``line 7 sources a
+                           a file and names a missing port           file``; ``port 'scan_enable' not found``
 sleep and wake             final netlist with the isolation input    ``FAIL unknown at a ring_clk edge (supply off):
                            of the ``can_tx[5]`` clamp tied low       ports can_tx=1111111111x11111; always-on
                                                                      outputs net8934
