@@ -21,9 +21,13 @@ for macro in $macros; do
   libs="$libs --lib $platform/lib/${macro}_slow_1p08V_125C.lib"
 done
 
-# scan outputs are off both sides; scan_en is held at 0, and both resets are
-# held for four cycles, which clears their two-stage synchronizers
-gatesyn ref --top cangw $libs --remove-port scan_out --remove-port scan_aon_out \
+# Scan outputs are off both sides, unless EQUIVALENCE_REMOVE says otherwise
+# (a synthesized netlist has no chains, so its scan outputs are compared);
+# scan_en is held at 0, and both resets are held for four cycles, which
+# clears their two-stage synchronizers.
+remove=${EQUIVALENCE_REMOVE---remove-port scan_out --remove-port scan_aon_out}
+top=${EQUIVALENCE_TOP-cangw}
+gatesyn ref --top $top $libs $remove \
   --findings "$folder/in/findings.txt" -o "$folder/in/ref.v" "$@"
 
 # An x, an undriven net or a full or parallel case in the RTL may take any
@@ -33,24 +37,29 @@ if grep -qE '^(x|undriven|full_case|parallel_case) ' "$folder/in/findings.txt"; 
   golden_x=dont_care
 fi
 
+# a unit alone is proved with its own clocks and resets
+clocks="['clk', 'ring_clk']"
+clocks=${EQUIVALENCE_CLOCKS:-$clocks}
+resets="{core_rst_n: 0, ring_rst_n: 0}"
+resets=${EQUIVALENCE_RESETS:-$resets}
 liberty=$(for lib in $libs; do [ "$lib" = --lib ] || printf "'%s', " "$lib"; done)
 cat > "$folder/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/placed.v', 'in/ref.v.boxes']
-verilog_design1_top: 'cangw'
-verilog_design2_top: 'cangw'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: [${liberty%, }]
 mode: replace
 golden_x: $golden_x
 coarse_cells: true
-clock: ['clk', 'ring_clk']
-reset: {core_rst_n: 0, ring_rst_n: 0}
+clock: $clocks
+reset: $resets
 reset_cycles: 4
 control_rule: off
 constants: {scan_en: 0}
 hints: ['in/stages']
-budget_wall_s: 3600
+budget_wall_s: ${EQUIVALENCE_BUDGET-3600}
 threads: 8
 report_json: 'report.json'
 log_file: 'eqcheck.log'

@@ -24,11 +24,16 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# The always-on block is built apart, so that no logic moves across the domain
-# boundary, and its cells carry its instance path in their names.
-set_keep_hierarchy -ports cangw_aon
+# A unit alone is synthesized for its own proofs, under SYNTH_TOP. In the
+# whole block the always-on part is built apart, so that no logic moves
+# across the domain boundary, and its cells carry its instance path in
+# their names.
+set top [expr {[info exists ::env(SYNTH_TOP)] ? $::env(SYNTH_TOP) : "cangw"}]
+if {$top eq "cangw"} {
+  set_keep_hierarchy -ports cangw_aon
+}
 
-read_rtl -top cangw {*}$sources
+read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out_dir/stages
