@@ -9,9 +9,9 @@ SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 NETLIST_MODELS = $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v \
 	$(foreach macro,$(MACRO_MASTERS),$(SRAM_MODELS)/$(macro).v) \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-OWN_CHECKS = check-clock-gating check-scan check-reset check-sleep-wake check-insertion check-domains check-tm2 check-antenna-diodes check-taps
+OWN_CHECKS = check-clock-gating mutant-proofs check-scan check-reset check-sleep-wake check-insertion check-domains check-tm2 check-antenna-diodes check-taps
 
-.PHONY: signoff own-checks drc-full routed-picture $(OWN_CHECKS)
+.PHONY: signoff own-checks mutant-proofs drc-full routed-picture $(OWN_CHECKS)
 
 # Each check reads the final layout as it stands and prints its verdict last.
 # The whole list runs before sign-off, and the target fails if any of them did.
@@ -50,6 +50,31 @@ check-clock-gating:
 	@python3 scripts/check_gate_placement.py $(FINAL_DEF) $(FINAL_NETLIST) > $(CHECK_DIR)/gate_placement.log 2>&1; \
 	status=$$?; cat $(CHECK_DIR)/gate_placement.log; \
 	[ $$status -eq 0 ] && grep -q "gate placement: PASS" $(CHECK_DIR)/gate_placement.log
+
+# Mutants that the sign-off's own analysis leaves undecided on this design,
+# each proved equal to the RTL: the mutated RTL is synthesized and compared
+# with the unchanged RTL, scan outputs included. A patch may name a unit to
+# prove alone, with its clocks and resets, in lines ahead of the diff.
+MUTANT_PATCHES ?= $(sort $(wildcard tests/cases/mutants/*.patch))
+MUTANT_DIR = $(FLOW_BUILD)/mutant_proofs
+mutant-proofs:
+	@status=0; \
+	for patch in $(MUTANT_PATCHES); do \
+	  name=$$(basename $$patch .patch); dir=$(MUTANT_DIR)/$$name; \
+	  rm -rf $$dir && mkdir -p $$dir/rtl && cp rtl/*.sv $$dir/rtl/; \
+	  if ! patch -s -d $$dir -p1 < $$patch; then echo "mutant $$name: FAIL, the patch does not apply"; status=1; continue; fi; \
+	  top=$$(sed -n 's/^top: //p' $$patch); clocks=$$(sed -n 's/^clocks: //p' $$patch); resets=$$(sed -n 's/^resets: //p' $$patch); \
+	  SYNTH_TOP=$${top:-cangw} $(SYNTHESIS) $$dir/synth $(FLOW_SDC) $(patsubst rtl/%,$$dir/rtl/%,$(DESIGN_RTL)) > $$dir/synth.log 2>&1 \
+	    || { echo "mutant $$name: FAIL, synthesis stopped"; status=1; continue; }; \
+	  EQUIVALENCE_REMOVE= EQUIVALENCE_TOP=$${top:-cangw} EQUIVALENCE_CLOCKS="$$clocks" EQUIVALENCE_RESETS="$$resets" EQUIVALENCE_BUDGET=900 \
+	    $(EQUIVALENCE) $$dir/proof $$dir/synth/cangw.v $$dir/synth/stages $(DESIGN_RTL) > $$dir/proof.log 2>&1; \
+	  result=$$?; \
+	  if [ $$result -eq 0 ]; then echo "mutant $$name: equal to the RTL"; \
+	  else echo "mutant $$name: FAIL, not proved equal (exit $$result), see $$dir/proof.log"; status=1; fi; \
+	done; \
+	[ -n "$(MUTANT_PATCHES)" ] || { echo "mutant proofs: FAIL, no patch"; status=1; }; \
+	if [ $$status -eq 0 ]; then echo "mutant proofs: PASS"; else echo "mutant proofs: FAIL"; fi; \
+	exit $$status
 
 # four-state run from reset: no control output unknown
 check-reset:

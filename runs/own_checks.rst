@@ -30,6 +30,9 @@ clock gating               the synthesized netlist of 0352d5b,       ``FAIL 5.7%
                            before the units were gated               below 75%``, ``clock gating: FAIL``
 gate placement             the final layout of the frozen RTL        ``FAIL u_regs.u_gate_lo.u_cell: at (806.9,
                            (81d2285's flow)                          631.3), outside its 32 registers' box``
+mutant proofs              the edge detector's mutant 31 (rx_prev_q  ``mutant edge: FAIL, not proved equal (exit
+                           held at 1) proved in ``can_bittime``      1)``, ``mutant proofs: FAIL``; the checker found
+                           alone                                     a difference at ``smp_valid``
 hand-off views             the abstract with one ``VDD_AON`` tap     ``FAIL: the LEF taps of VDD_AON are not the
                            removed; a fast model without             layout's``; ``LEF macro cangw pin scan_en
                            ``scan_en`` and a shift SDC that sources  missing from liberty cell``; ``line 7 sources a
