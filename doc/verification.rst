@@ -93,33 +93,42 @@ It was seen to fail with the bound set to 21 and on four altered copies of
 Mutant survivors
 ----------------
 
-In the sign-off's draw, four of the 30 mutants over all modules and one
-of the 20 in control logic survive. One was proved harmless with the
-equivalence checker. The reasons for the others come from reading the
-RTL, and an unconstrained proof cannot settle them.
+The RTL with clock gating throughout moved the sign-off's draw. Of the 30
+mutants over all modules, 25 are caught and five survive, one short of the
+85% bar, so the item stands in signoff/pending. Of the 20 in control
+logic, 17 are caught. Two survivors are equal to the RTL, but the sign-off's
+own analysis does not decide them on a design of this size;
+``make mutant-proofs`` (part of ``make signoff``) applies each as a patch
+from tests/cases/mutants, synthesizes it and proves it equal to the
+unchanged RTL. The other reasons come from reading the RTL.
 
 =================================================== =========================================
 Mutant                                              Status
 =================================================== =========================================
-test-mode term of the ``scan_out`` clamp            proved: the mutated RTL, synthesized,
-                                                    is equivalent to the RTL with
+22: test-mode term of the ``scan_out`` clamp        proved equal over the whole block with
                                                     ``scan_out`` compared, because the RTL's
                                                     switched-domain scan outputs are
                                                     constant 0
-``can_sort`` fill count not reset                   the queue logic rebuilds it within 32
-                                                    cycles of reset, before any channel can
-                                                    be enabled over the ring; the checker
-                                                    gives no answer
-``can_engine`` stage-2 fixed-stuff flag not reset   read only with a stage valid bit that is
-                                                    reset, and reloaded every cycle; the
-                                                    checker gives no answer, for the whole
-                                                    block and for ``can_engine`` alone
-data prescaler's sum set to 1 while disabled        only moves where the one-cycle-longer
-                                                    quanta fall, which the interface chapter
+28: ``ps2_q`` stuck at 1 in the secondary sample    proved equal in ``can_bittime`` alone; it
+point's gate enable                                 only opens the gate in more cycles, and
+                                                    every register behind it keeps its own
+                                                    load condition
+12: data prescaler's sum set to 1 while disabled    only moves where the one-cycle-longer
+                                                    quanta fall, which the Interface chapter
                                                     leaves free
-zero test of the front end's shadow counter         the counter is reloaded before it can
-(control draw)                                      reach zero unless nominal phase segment
-                                                    2 breaks the timing rules
+29: ``can_engine`` stage-2 fixed-stuff flag not     read only with a stage valid bit that is
+reset                                               reset, and reloaded every cycle; the
+                                                    checker gives no answer
+31: edge detector's previous value held at 1        not caught and not proved; the checker
+                                                    finds a difference in ``can_bittime``
+                                                    alone, at ``smp_valid``, which no run
+                                                    reaches through the receive synchronizer
+94 (control): prescaler's quantum end cleared       changes only the first quantum after a
+while disabled                                      channel is enabled, before the channel
+                                                    has integrated to the bus
+101, 105 (control): the ok bit of an engine's done  not caught; a frame that holds a slot and
+record for a cut frame                              is cut is not checked for its ok bit in
+                                                    every case
 =================================================== =========================================
 
 Known weaknesses
