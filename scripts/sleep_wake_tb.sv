@@ -530,6 +530,7 @@ module sleep_wake_tb;
     int errors_before;
     longint asleep_ps;
     bit [31:0] data;
+    bit cut;
 
     long_frame = make_frame(1, 29'h0123_4567, 1, 4'd15);
     errors_before = node(FirstChannel).errors_seen;
@@ -544,6 +545,10 @@ module sleep_wake_tb;
     ring_write(SEQ_CMD, 1);
     wait_state(SLEEP, 400, "sleep entry");
     asleep_ps = $time;
+
+    // The frame is cut when it is still on the bus once the outputs are
+    // isolated; its node either saw the missing acknowledge or is still sending.
+    cut = node(FirstChannel).in_frame || node(FirstChannel).errors_seen > errors_before;
     check(pwr_sw_en === 1'b0, "pwr_sw_en high in SLEEP");
     check(can_tx === 16'hFFFF && host_in_ready === 1'b0 && host_out_valid === 1'b0,
           "outputs not clamped in SLEEP");
@@ -559,8 +564,7 @@ module sleep_wake_tb;
     end
     while (!nodes_quiet())
       wait_us(1);
-    check(node(FirstChannel).errors_seen > errors_before,
-          "sleep entry: the frame in reception was not cut, so the sleep came too late for the test");
+    check(cut, "sleep entry: the frame in reception was not cut, so the sleep came too late for the test");
     destination = node(LastChannel);
     foreach (destination.received[i])
       check(!destination.received[i].frame.same_on_bus(queued_frame),
