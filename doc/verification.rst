@@ -72,7 +72,11 @@ Run             Covers
                 to 30.5 cycles, a disturbance within a cycle of the point at 8 Mbit/s
                 and line delays of 0 and 150 ns, the length of the block's nominal
                 bits against the quantum rule, edges displaced beyond SJW,
-                ``tdc_enable`` set during a frame
+                ``tdc_enable`` set during a frame; at quanta of whole cycles, the
+                error flag after a failed check at the secondary sample point
+                while ``can_rx`` stays dominant without a new edge, and received
+                frames cut by clearing ``enable`` just after the sixth EOF bit and
+                while the identifier's slot request is under way
 =============== ===================================================================
 
 Every run passes on the current design. A run that failed would be listed
@@ -94,10 +98,14 @@ Mutant survivors
 ----------------
 
 The RTL with clock gating throughout moved the sign-off's draw. Of the 30
-mutants over all modules, 25 are caught and five survive, one short of the
-85% bar, so the item stands in signoff/pending. Of the 20 in control
-logic, 17 are caught. Two survivors are equal to the RTL, but the sign-off's
-own analysis does not decide them on a design of this size;
+mutants over all modules, 26 are caught (the bar is 85%), and of the 20 in
+control logic, 19. Three survivors of the first draw on the gated RTL were
+caught by checks added for them in the ``timing`` run: the edge detector's
+previous value held at 1 (an error flag after a failed data-phase check
+comes four cycles early), and two faults of the ok bit of an engine's done
+record for a frame cut by clearing ``enable`` (a copy missing, or slots
+that never come back). Two survivors are equal to the RTL, but the
+sign-off's own analysis does not decide them on a design of this size;
 ``make mutant-proofs`` (part of ``make signoff``) applies each as a patch
 from tests/cases/mutants, synthesizes it and proves it equal to the
 unchanged RTL. The other reasons come from reading the RTL.
@@ -119,16 +127,12 @@ point's gate enable                                 only opens the gate in more 
 29: ``can_engine`` stage-2 fixed-stuff flag not     read only with a stage valid bit that is
 reset                                               reset, and reloaded every cycle; the
                                                     checker gives no answer
-31: edge detector's previous value held at 1        not caught and not proved; the checker
-                                                    finds a difference in ``can_bittime``
-                                                    alone, at ``smp_valid``, which no run
-                                                    reaches through the receive synchronizer
-94 (control): prescaler's quantum end cleared       changes only the first quantum after a
-while disabled                                      channel is enabled, before the channel
-                                                    has integrated to the bus
-101, 105 (control): the ok bit of an engine's done  not caught; a frame that holds a slot and
-record for a cut frame                              is cut is not checked for its ok bit in
-                                                    every case
+94 (control): nominal prescaler's quantum end       delays the nominal quantum grid by one
+cleared while disabled                              cycle after ``enable`` is set, until the
+                                                    first falling edge hard-synchronizes it;
+                                                    that equals the write taking effect one
+                                                    cycle later, which the Interface chapter
+                                                    leaves free
 =================================================== =========================================
 
 Known weaknesses
