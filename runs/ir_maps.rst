@@ -1,18 +1,17 @@
 Static drop maps of the three rails
 ===================================
 
-The maps are drawn from the ir output of the sign-off run of the gated
-layout (the RTL of c92c7ad, built with six threads; runs/clock_gating.rst).
-The final sign-off rebuilds the identical layout. Each rail is fed at its
-TopMetal2 taps alone, as signoff/cangw.toml gives them, at the slow
-corner's 1.08 V, with the peak workload's power.
+The maps are drawn from the ir output of the sign-off of 700bab4
+(``make signoff`` on a clean checkout, SIGNOFF PASS; runs/release_1_0.rst).
+Each rail is fed at its TopMetal2 taps alone, as signoff/cangw.toml gives
+them, at the slow corner's 1.08 V, with the peak workload's power.
 
 ============ ========== ============= ========= ================ ==================================
 Rail         Power      Worst drop    Share     Mean drop (pins) Worst place (um)
 ============ ========== ============= ========= ================ ==================================
-``VDD_SW``   33.5 mW    4.20 mV       0.39%     3.13 mV          (818.0, 635.3), a clock buffer
-``VDD_AON``  0.50 mW    0.28 mV       0.03%     0.16 mV          (1085.9, 68.4)
-``VSS``      34.0 mW    2.45 mV       0.23%     1.68 mV          (812.9, 631.6), a clock buffer
+``VDD_SW``   33.3 mW    4.17 mV       0.39%     3.10 mV          (812.9, 634.5), a clock buffer
+``VDD_AON``  0.51 mW    0.28 mV       0.03%     0.16 mV          (1085.9, 68.4)
+``VSS``      33.8 mW    2.43 mV       0.22%     1.67 mV          (812.9, 631.6), a clock buffer
 ============ ========== ============= ========= ================ ==================================
 
 The specification's limit is 2% at 1.25 times the peak workload. A static
