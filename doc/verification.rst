@@ -196,11 +196,13 @@ are not yet covered:
 * Only the always-on scan chain is shifted in the testbench, with a single
   one after a flush of 2000 cycles. The eight chains on ``clk`` are left to
   the scan shift simulation of the sign-off scripts.
-* The eight runs simulate 0.81 million ``clk`` cycles together. With the
-  clock gates, a cycle costs about 45 us of CPU time, a quarter of it in
-  the per-slot count logic of ``can_slots``, which is evaluated on every
-  rising ``clk`` edge. On a busy machine the runs took 35 to 38 s, over the
-  30 s budget.
+* The eight runs simulate about 0.82 million ``clk`` cycles together.
+  With the clock gates, a cycle costs about 45 us of CPU time, a quarter
+  of it in the per-slot count logic of ``can_slots``, which is evaluated
+  on every rising ``clk`` edge. On a quiet machine the eight runs took
+  35.6 s one after another (the ungated RTL with the longer runs took
+  32 s), over the 30 s budget; the sign-off reported 37.7 s on a busy
+  machine.
 * The length of ``frames`` depends on the random payloads. FD frames
   without rate switch are kept off channel 0 (1 Mbit/s) by their
   identifiers and list positions, because one of 64 bytes there takes

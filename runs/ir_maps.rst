@@ -11,7 +11,7 @@ Rail         Power      Worst drop    Share     Mean drop (pins) Worst place (um
 ============ ========== ============= ========= ================ ==================================
 ``VDD_SW``   33.3 mW    4.17 mV       0.39%     3.10 mV          (812.9, 634.5), a clock buffer
 ``VDD_AON``  0.51 mW    0.28 mV       0.03%     0.16 mV          (1085.9, 68.4)
-``VSS``      33.8 mW    2.43 mV       0.22%     1.67 mV          (812.9, 631.6), a clock buffer
+``VSS``      33.8 mW    2.43 mV       0.23%     1.67 mV          (812.9, 631.6), a clock buffer
 ============ ========== ============= ========= ================ ==================================
 
 The specification's limit is 2% at 1.25 times the peak workload. A static
