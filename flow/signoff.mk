@@ -146,15 +146,17 @@ check-taps:
 	status=$$?; cat $(CHECK_DIR)/taps.log; \
 	[ $$status -eq 0 ] && grep -q "taps: PASS" $(CHECK_DIR)/taps.log
 
-# The kit's full deck, extra rules included, on the final layout. It runs on
-# one core for over an hour, so it stays out of the sign-off run.
+# The kit's full deck, extra rules included, on the final layout. With more
+# than two threads the sign-off command splits the extra rules into parts that
+# run side by side, four at a time on a die of this size. It still takes hours,
+# so it stays out of the sign-off run.
 DRC_FULL_OUT = $(FLOW_BUILD)/signoff_drc_full
 drc-full: final
 	@mkdir -p $(FLOW_BUILD)
 	sed -e 's/^extra_rules = false/extra_rules = true/' -e 's/^design = /name = "cangw"\npatience = 4\ndesign = /' \
 	  $(SIGNOFF_CONFIG) > $(FLOW_BUILD)/cangw_drc_full.toml
 	grep -q "^extra_rules = true" $(FLOW_BUILD)/cangw_drc_full.toml
-	signoff run $(FLOW_BUILD)/cangw_drc_full.toml -D build=$(FLOW_BUILD) --only drc --out $(DRC_FULL_OUT)
+	signoff run $(FLOW_BUILD)/cangw_drc_full.toml -D build=$(FLOW_BUILD) --only drc --out $(DRC_FULL_OUT) -j $(FLOW_THREADS)
 
 routed-picture: final
 	mkdir -p runs
