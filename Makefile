@@ -24,3 +24,6 @@ function:
 
 # what every landing must pass
 ci: function sort-latency place check-placed equivalence-placed early
+
+# release 1.1
+include eco/eco1.mk
