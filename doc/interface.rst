@@ -234,7 +234,9 @@ Software must mark a filter entry unused (``source`` 31) before it
 changes that entry's route, and write the new filter entry afterwards. A
 write to filter entry ``i`` cancels every frame that matched ``i`` and has
 not yet read its route: such a frame is dropped and counted as
-cancelled.
+cancelled. The stored result of a frame that was cut, or dropped as not
+taken in time, stays until its channel's next search, and a write to its
+entry in that time counts a cancel for it too.
 
 Host streams
 ------------
@@ -357,7 +359,8 @@ Switched-domain registers
   0x1002           ``CNT_RX_OK``      CNT  frames received and valid
   0x1003           ``CNT_TX_OK``      CNT  frames sent
   0x1004           ``CNT_NO_MATCH``   CNT  frames dropped, no filter match
-  0x1005           ``CNT_NO_SLOT``    CNT  frames dropped, no free slot
+  0x1005           ``CNT_NO_SLOT``    CNT  frames dropped, no free slot or not taken
+                                           by the next start of frame
   0x1006           ``CNT_QUEUE_FULL`` CNT  copies dropped, queue full or channel off
   0x1007           ``CNT_HOST_FULL``  CNT  copies dropped, host queue full
   0x1008           ``CNT_RETRY``      CNT  frames dropped by the retry limit
@@ -485,7 +488,10 @@ identifier is complete, one byte-masked frame-store write per received
 payload byte, and one done record at the sixth ``EOF`` bit (valid) or at
 the error (aborted). A frame that got no slot makes no done record and
 counts as a no-slot drop at the sixth ``EOF`` bit. A frame cut before its
-identifier is complete makes no output at all.
+identifier is complete makes no output at all. A valid frame that the
+filter or the copy unit has not taken by the channel's next start of
+frame is dropped and counted as a no-slot drop at that start of frame
+(see Where requests meet).
 
 Where requests meet
 -------------------
@@ -518,4 +524,21 @@ channel, or a full host queue                        the copies written
 A ring access and a reset of the switched domain     status 1 or 3
 A sleep command while a host frame is in transfer    the frame completes, then the streams stop
 A sleep command during ``core_rst_n``                quiesce times out, sleep entry goes on
+A valid frame and a filter or copy unit that is      the frame waits until the channel's next start of
+behind                                               frame for the filter to grant its search and for
+                                                     ``can_copy`` to take it; if either has not
+                                                     happened by then, the frame is dropped whole (no
+                                                     copy, its slot freed) and counted in
+                                                     ``CNT_NO_SLOT``
+A frame whose identifier completes while the         the new frame gets no slot and no search; it is
+channel's previous frame still waits for the copy    dropped and counted in ``CNT_NO_SLOT`` at its
+unit                                                 sixth ``EOF`` bit
+Two frames of one source and the source's stored     cannot meet: a source's next search waits until
+filter result                                        ``can_copy`` has taken the frame before it, so
+                                                     every frame is copied by its own route
 ==================================================== ===================================================
+
+The first two rows are the gateway falling behind. The Specification
+(Frame ends under load) gives the rates and loads at which they occur. A
+frame from the host input stream never falls behind: ``host_in_ready``
+stays low until ``can_copy`` has taken the previous frame.

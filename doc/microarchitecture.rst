@@ -780,12 +780,17 @@ Requests
   ========================= ==================================================
   Request                   When
   ========================= ==================================================
-  slot and filter search    identifier complete and the channel is a receiver
+  slot and filter search    identifier complete, the channel is a receiver
+                            and no done record of the channel waits; the
+                            search waits while the channel's done record is
+                            in the done port
   frame-store write         each received payload byte, as soon as it is
                             complete; it must be taken within eight bits of
                             the data phase, or the frame is dropped as if it
                             had no slot
   done record, ``ok`` 1     sixth EOF bit, after the last byte is written
+                            and after the filter has granted the frame's
+                            search
   done record, ``ok`` 0     at the error or when ``enable`` is cleared, only
                             for a frame that holds a slot
   frame-store read          one byte ahead of the byte being sent, one read
@@ -800,11 +805,22 @@ Requests
 
   A frame that found no free slot makes no done record. Its sixth EOF bit
   gives an ``ev_no_slot`` pulse instead. The identifier register of a
-  context also holds the head to send, so ``can_copy`` must take a done
-  record within four nominal bit times, before the next frame's
-  identifier arrives. A head that arrives when the channel is not in bus
-  idle, intermission or suspend is dropped, and the next arbitration asks
-  for a new one.
+  context also holds the head to send, so a done record must leave the
+  context within four nominal bit times, before the next frame's
+  identifier arrives. At the next start of frame a valid frame's record
+  that is still waiting becomes an aborted one (``ok`` 0, which frees the
+  slot), its search is withdrawn if not yet taken, and ``ev_no_slot``
+  pulses. The new frame gets no slot while that record waits, because the
+  slot register still holds the old slot. A search that a dropped frame
+  left in the filter port still runs, and its stale result is cleared by
+  the grant of the channel's next search, which comes before that frame's
+  record can be taken. A search that the context owes a waiting valid
+  record is kept when ``enable`` is cleared. A head that arrives when the
+  channel is not in bus idle, intermission or suspend is dropped, and the
+  next arbitration asks for a new one. No head arrives while a done record
+  waits, because a re-sort is asked only after the last done record has
+  been taken and a re-sort answers within a frame's length (an assertion
+  in ``can_engine`` checks it).
 
 Clock gating
 ------------

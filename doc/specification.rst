@@ -166,11 +166,68 @@ requesters (the engines and the host input) round robin, and an engine
 passes on its contexts' searches in the order in which their identifiers
 complete. A search is therefore done within
 ``ceil(16 / ENGINES) x (ENGINES + 1) x 64`` cycles of its identifier,
-which is 1,536 cycles for two or three engines and 1,280 for four. The
-shortest time from a complete identifier to the sixth bit of end of frame
-belongs to an FD base frame without payload at 1 Mbit/s and 8 Mbit/s,
-about 11 nominal bits and 32 data bits, or 1,467 + 533 = 2,000 cycles. A
-filter result is thus ready before its frame becomes valid.
+which is 1,536 cycles for two or three engines and 1,280 for four. At a
+nominal rate of 1 Mbit/s or less, the shortest time from a complete
+identifier to the sixth bit of end of frame belongs to an FD base frame
+without payload at 1 Mbit/s and 8 Mbit/s, about 11 nominal bits and 32
+data bits, or 1,467 + 533 = 2,000 cycles, so every search is done before
+its frame becomes valid. The timing rules allow nominal bits down to 15
+cycles (quanta of one cycle, ``tseg1`` 2, ``tseg2`` 12, ``sjw`` 1). There a
+classic base frame without payload becomes valid 29 bits, or 435 cycles,
+after its identifier, and a search can still be waiting. The next section
+gives the outcome.
+
+Frame ends under load
+^^^^^^^^^^^^^^^^^^^^^
+
+A received frame keeps its identifier, its slot and its done record in
+its channel's context until ``can_copy`` takes the record. The next frame
+on the channel overwrites the identifier from its first identifier bit,
+so the record must leave the context by the channel's next start of
+frame. That start is sampled in the third bit of intermission, four
+nominal bits after the sixth bit of end of frame. The record also waits
+until the filter has granted the frame's search, because ``can_copy``
+reads the source's one stored result. A frame that misses either step by
+the next start of frame is dropped whole and counted in
+``CNT_NO_SLOT`` (Interface, Where requests meet).
+
+``can_copy`` takes one done record at a time. A record with ``n`` accepted
+channel copies takes ``7 + 2n`` cycles: one each for the take, the
+decision, the filter result, the route read, the mask and the space
+check, two per descriptor write, and one to return. The host copy goes
+into the host queue alongside. Each engine passes its records through one
+done port, and ``can_copy`` serves the lowest port first. A descriptor
+write waits while a re-sort reads the descriptor banks.
+
+The worst case has sixteen frames ending in the same bit, each routed to
+every other channel and the host, with every queue live. Engine 0's
+records go first, and the last record of engine 1 leaves its context
+after ``(2 x 8 - 2) x (7 + 2 x 15) = 518`` cycles. Sixteen re-sorts of
+full queues add up to 16 x 16 = 256 read cycles in the way, so the
+longest wait of a done record is 774 cycles. A compaction delays only the
+copy for the compacted queue, which ``can_copy`` writes last. For the
+searches, sixteen identifiers that complete together are granted within
+``8 x 3 x 69 = 1,656`` cycles (64 search cycles, the grant and the
+pipeline's drain). The frames of that case become valid at least 29 bits
+after their identifiers and start again 4 bits later.
+
+============= =========== ============ ============ ======================
+Nominal rate  Bit, cycles 4 bits       33 bits      Outcome in the worst
+                          (records)    (searches)   case
+============= =========== ============ ============ ======================
+500 kbit/s    266.7       1,067        8,800        every frame forwarded
+1 Mbit/s      133.3       533          4,400        the last records can
+                                                    miss when re-sorts
+                                                    are in the way
+Shortest      15          60           495          most frames dropped
+============= =========== ============ ============ ======================
+
+A nominal bit of 194 cycles or more (687 kbit/s or less) forwards every
+frame in the worst case. With routes of four destinations, as in the peak
+workload, a record takes 15 cycles and the last one leaves its context
+after 14 x 15 + 256 = 466 cycles, within the 533 of 1 Mbit/s. Every dropped
+frame is counted. The testbench's overload run plays the worst case at
+the shortest nominal bit.
 
 Figures from synthesis
 ^^^^^^^^^^^^^^^^^^^^^^
