@@ -32,9 +32,10 @@ File                     Contents                                              H
 ``cangw_fast.lib``       corners, with arcs, checks and clock tree latency     corner's libraries and SPEF loaded, from the
                                                                                ``func`` SDC without the clock ports' driving
                                                                                cell
-``cangw_slow.spef``,     parasitics of the final layout, slow with maximum and the flow's extraction rules, scaled by 1.11 and
-``cangw_fast.spef``      fast with minimum RC                                  0.89, the spread of the kit's own maximum and
-                                                                               minimum extraction rules over its nominal ones
+``cangw_slow.spef``,     parasitics of the final layout, slow with maximum and OpenROAD's extraction of the final DEF with the
+``cangw_fast.spef``      fast with minimum capacitance, resistance nominal at  kit's rules and the technology LEF's via
+                         both                                                  resistances, one run for each corner, capacitance
+                                                                               scaled by 1.12 and 0.88 as at sign-off
 ``cangw_func.sdc``,      the constraints of each mode, written out whole:      the committed mode SDC read on the final
 ``cangw_sleep.sdc``,     clocks propagated, port budgets against the mean      database at the slow corner and written again,
 ``cangw_shift.sdc``      clock arrival, case analysis, exceptions, derates,    so that no file is sourced and no path of the
@@ -261,9 +262,9 @@ What was not checked
 --------------------
 
 * The chip-level timing of the block through its timing models has not
-  been run. The models hold ``func`` mode only, and the SPEF corners are
-  the nominal extraction scaled by the kit's spread, not extractions of
-  their own.
+  been run. The models hold ``func`` mode only.
+* The SPEF corners scale capacitance alone, as sign-off does, so the slow
+  corner's wire resistance is the nominal one.
 * Pin access from the chip's router to the abstract's pins has not been
   tried. TopMetal1 and TopMetal2 are blocked over the whole block, so chip
   straps join the taps at the north and south edges only.

@@ -4,13 +4,26 @@ HANDOFF_WORK = $(HANDOFF_DIR)/work
 FINAL_DB = $(ORFS_RESULTS)/6_final.odb
 HANDOFF_MODES = func sleep shift
 
-# The flow's extraction rules hold the nominal wires alone. The views scale
-# them to the corners by the spread of the kit's own maximum and minimum
-# extraction rules, which on this layout give 11% more and 11% less
-# resistance and capacitance than its nominal rules.
-EXTRACTION_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-RC_SCALE_slow = 1.11
-RC_SCALE_fast = 0.89
+# Parasitics are extracted by OpenROAD from the final DEF, once for each
+# corner. The router's own extraction is a different engine, and the flow's
+# database holds the estimate's via resistances, a tenth of the technology
+# LEF's, so neither would match sign-off.
+EXTRACTOR = openroad -no_init -no_splash -exit
+EXTRACTION_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Sign-off's corners scale the nominal capacitance by 1.12 and 0.88 and keep
+# the nominal resistance.
+CAP_SCALE_slow = 1.12
+CAP_SCALE_fast = 0.88
+RES_SCALE = 1.0
+
+define extract_corner
+	@echo "parasitics at $(1) from $(notdir $(EXTRACTION_RULES))"
+	@HANDOFF_DEF=$(FINAL_DEF) HANDOFF_RULES=$(EXTRACTION_RULES) HANDOFF_SPEF=$(HANDOFF_DIR)/cangw_$(1).spef \
+	  HANDOFF_CAP_SCALE=$(CAP_SCALE_$(1)) HANDOFF_RES_SCALE=$(RES_SCALE) \
+	  $(EXTRACTOR) -threads $(FLOW_THREADS) flow/handoff_spef.tcl > $(HANDOFF_WORK)/spef_$(1).log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/spef_$(1).log; exit 1; }
+endef
 
 TIMER = $(LAYOUT)
 
@@ -22,13 +35,8 @@ handoff: final
 	cp flow/cangw.upf $(HANDOFF_DIR)/cangw.upf
 	HANDOFF_DB=$(FINAL_DB) HANDOFF_DIR=$(HANDOFF_DIR) \
 	  $(LAYOUT) flow/handoff_layout.tcl > $(HANDOFF_WORK)/layout.log 2>&1 || (tail -20 $(HANDOFF_WORK)/layout.log; false)
-	@echo "parasitics from $(notdir $(EXTRACTION_RULES))"
-	@HANDOFF_DB=$(FINAL_DB) HANDOFF_RULES=$(EXTRACTION_RULES) HANDOFF_SPEF=$(HANDOFF_WORK)/cangw_nominal.spef \
-	  $(LAYOUT) -threads $(FLOW_THREADS) flow/handoff_spef.tcl > $(HANDOFF_WORK)/spef.log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/spef.log; exit 1; }
-	python3 flow/scale_spef.py $(HANDOFF_WORK)/cangw_nominal.spef $(HANDOFF_DIR)/cangw_slow.spef $(RC_SCALE_slow)
-	python3 flow/scale_spef.py $(HANDOFF_WORK)/cangw_nominal.spef $(HANDOFF_DIR)/cangw_fast.spef $(RC_SCALE_fast)
-	rm $(HANDOFF_WORK)/cangw_nominal.spef
+	$(call extract_corner,slow)
+	$(call extract_corner,fast)
 	@for mode in $(HANDOFF_MODES); do \
 	  echo "constraints of $$mode"; \
 	  HANDOFF_CORNER=slow HANDOFF_DB=$(FINAL_DB) HANDOFF_SPEF=$(HANDOFF_DIR)/cangw_slow.spef \
