@@ -47,7 +47,11 @@ File                     Contents                                              H
 The read-back compares the abstract's outline, signal pins and tap pins
 with the final DEF and with the supply feed points of the sign-off
 configuration, and reads each timing model and each SDC in the timer
-against the final netlist. Any object that is not found fails it.
+against the final netlist. Any object that is not found fails it. Each
+SPEF corner is also held to the parasitics of the sign-off run
+(``SIGNOFF_OUT``): the net count must be equal, the total capacitance and
+resistance within 0.1%, and the worst setup and hold slack in ``func``
+mode, timed with each SPEF in turn, within 5 ps.
 
 .. image:: abstract.png
    :alt: abstract of cangw with the supply taps

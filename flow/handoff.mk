@@ -55,9 +55,10 @@ handoff: final
 	ls -l $(HANDOFF_DIR)
 
 # the views read back: abstract against the layout and the supply sources,
-# timing models and constraints by the timer against the final netlist
+# timing models and constraints by the timer against the final netlist, and
+# each SPEF corner against the parasitics of the sign-off run in SIGNOFF_OUT
 check-handoff:
-	@python3 scripts/check_handoff.py $(HANDOFF_DIR) $(FINAL_DEF) $(SIGNOFF_CONFIG) "$(TIMER)" \
+	@python3 scripts/check_handoff.py $(HANDOFF_DIR) $(FINAL_DEF) $(SIGNOFF_CONFIG) "$(TIMER)" $(FINAL_DB) $(SIGNOFF_OUT) \
 	  > $(FLOW_BUILD)/handoff_check.log 2>&1; \
 	status=$$?; cat $(FLOW_BUILD)/handoff_check.log; \
 	[ $$status -eq 0 ] && tail -1 $(FLOW_BUILD)/handoff_check.log | grep -q "handoff views: PASS"

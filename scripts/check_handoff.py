@@ -1,3 +1,4 @@
+import json
 import os
 import re
 import shlex
@@ -13,6 +14,15 @@ ROUTING_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 MODES = ("func", "sleep", "shift")
 CORNERS = ("slow", "fast")
 TOLERANCE = 0.005
+
+# A change of 0.1% in total capacitance moved the slow corner's worst setup
+# slack by 4 ps on the final layout of release 1.0, so the limits on the
+# totals and on the slack are of one size.
+SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+SLACK_MODE = "func"
+TOTAL_TOLERANCE = 0.001
+SLACK_TOLERANCE = 0.005
+SPEF_UNITS = {"FF": 1e-3, "PF": 1.0, "NF": 1e3, "OHM": 1.0, "KOHM": 1e3}
 
 # An absolute path of this machine, as opposed to a hierarchical pin name.
 MACHINE_PATH = re.compile(r'(?:^|[\s"{\[=])/(?:opt|usr|var|tmp|home|root|work|etc|mnt)\b')
@@ -258,7 +268,86 @@ def check_timing(handoff, timer, environment, work):
     return failures
 
 
-def main(handoff, def_path, config_path, timer):
+def spef_totals(path):
+    capacitance_unit = resistance_unit = 1.0
+    nets = 0
+    capacitance = resistance = 0.0
+    in_resistors = False
+    with open(path) as spef:
+        for line in spef:
+            if line.startswith("*"):
+                words = line.split()
+                if words[0] == "*C_UNIT":
+                    capacitance_unit = float(words[1]) * SPEF_UNITS[words[2].upper()]
+                elif words[0] == "*R_UNIT":
+                    resistance_unit = float(words[1]) * SPEF_UNITS[words[2].upper()]
+                elif words[0] == "*D_NET":
+                    nets += 1
+                    capacitance += float(words[2])
+                in_resistors = words[0] == "*RES"
+            elif in_resistors and line.strip():
+                resistance += float(line.split()[-1])
+    return {"nets": nets, "capacitance": capacitance * capacitance_unit, "resistance": resistance * resistance_unit}
+
+
+def worst_slacks(timer, environment, log_path):
+    result = subprocess.run(shlex.split(timer) + [str(Path(__file__).with_name("check_handoff_slack.tcl"))],
+                            env=environment, capture_output=True, text=True)
+    Path(log_path).write_text(result.stdout + result.stderr)
+    found = dict(re.findall(r"^worst slack (max|min) (\S+)$", result.stdout, re.MULTILINE))
+    if result.returncode != 0 or len(found) != 2:
+        return None
+    return {"setup": float(found["max"]), "hold": float(found["min"])}
+
+
+def check_parasitics(handoff, layout_db, signoff_run, timer, environment, work):
+    failures = []
+    recorded = {}
+    report = Path(signoff_run) / "report.json"
+    if report.exists():
+        recorded = json.loads(report.read_text()).get("figures", {})
+    print(f"handoff: parasitics against {signoff_run}, {SLACK_MODE} mode; C in pF, R in kohm, slack in ns")
+    for corner, signoff_corner in SIGNOFF_CORNERS.items():
+        spefs = {"hand-off": handoff / f"{DESIGN}_{corner}.spef",
+                 "sign-off": Path(signoff_run) / "parasitics" / f"{signoff_corner}.spef"}
+        missing = [str(path) for path in spefs.values() if not path.exists()]
+        if missing:
+            failures += [f"{corner}: parasitics {path} are missing" for path in missing]
+            continue
+        figures = {}
+        for source, spef in spefs.items():
+            figures[source] = spef_totals(spef)
+            slacks = worst_slacks(timer, {**environment, "HANDOFF_CORNER": corner, "HANDOFF_DB": str(layout_db),
+                                          "HANDOFF_SPEF": str(spef), "CHECK_SDC": f"constraints/{SLACK_MODE}.sdc"},
+                                  work / f"slack_{corner}_{source}.log")
+            if slacks is None:
+                failures.append(f"{corner}: the timer gave no slack with {spef}; see {work}/slack_{corner}_{source}.log")
+                slacks = {"setup": float("nan"), "hold": float("nan")}
+            figures[source].update(slacks)
+            values = figures[source]
+            print(f"handoff: {corner:4} {source:8} {values['nets']:7d} nets  C {values['capacitance']:9.3f}  "
+                  f"R {values['resistance'] / 1e3:9.3f}  setup {values['setup']:8.4f}  hold {values['hold']:8.4f}")
+        setup = recorded.get(f"setup_slack_{SLACK_MODE}_{signoff_corner}_ns")
+        hold = recorded.get(f"hold_slack_{SLACK_MODE}_{signoff_corner}_ns")
+        if setup is not None and hold is not None:
+            print(f"handoff: {corner:4} the sign-off run's own timing: setup {setup:8.4f}  hold {hold:8.4f}")
+
+        ours, theirs = figures["hand-off"], figures["sign-off"]
+        if ours["nets"] != theirs["nets"]:
+            failures.append(f"{corner}: the hand-off SPEF has {ours['nets']} nets and the sign-off's {theirs['nets']}")
+        for quantity in ("capacitance", "resistance"):
+            change = ours[quantity] / theirs[quantity] - 1
+            if not abs(change) <= TOTAL_TOLERANCE:
+                failures.append(f"{corner}: total {quantity} is {change:+.2%} from the sign-off's, over {TOTAL_TOLERANCE:.1%}")
+        for check in ("setup", "hold"):
+            change = ours[check] - theirs[check]
+            if not abs(change) <= SLACK_TOLERANCE:
+                failures.append(f"{corner}: worst {check} slack is {change * 1e3:+.1f} ps from the one timed with "
+                                f"the sign-off's SPEF, over {SLACK_TOLERANCE * 1e3:.0f} ps")
+    return failures
+
+
+def main(handoff, def_path, config_path, timer, layout_db, signoff_run):
     handoff = Path(handoff)
     failures = []
     lef = handoff / f"{DESIGN}.lef"
@@ -269,6 +358,7 @@ def main(handoff, def_path, config_path, timer):
     work = handoff / "check"
     work.mkdir(exist_ok=True)
     failures += check_timing(handoff, timer, dict(os.environ), work)
+    failures += check_parasitics(handoff, layout_db, signoff_run, timer, dict(os.environ), work)
     for failure in failures:
         print(f"FAIL: {failure}")
     print(f"handoff views: {'FAIL' if failures else 'PASS'}")
@@ -276,4 +366,4 @@ def main(handoff, def_path, config_path, timer):
 
 
 if __name__ == "__main__":
-    sys.exit(main(*sys.argv[1:5]))
+    sys.exit(main(*sys.argv[1:7]))
