@@ -37,6 +37,10 @@ hand-off views             the abstract with one ``VDD_AON`` tap     ``FAIL: the
                            removed; a fast model without             layout's``; ``LEF macro cangw pin scan_en
                            ``scan_en`` and a shift SDC that sources  missing from liberty cell``; ``line 7 sources a
                            a file and names a missing port           file``; ``port 'scan_enable' not found``
+hand-off parasitics        the views with release 1.0's SPEF corners ``FAIL: slow: total resistance is -72.42%
+                           (one extraction scaled by 1.11 and 0.89)  from the sign-off's, over 0.1%``, ``FAIL: slow:
+                                                                     worst setup slack is +60.0 ps from the one timed
+                                                                     with the sign-off's SPEF, over 5 ps``
 sleep and wake             final netlist with the isolation input    ``FAIL unknown at a ring_clk edge (supply off):
                            of the ``can_tx[5]`` clamp tied low       ports can_tx=1111111111x11111; always-on
                                                                      outputs net8934
