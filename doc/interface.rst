@@ -234,9 +234,8 @@ Software must mark a filter entry unused (``source`` 31) before it
 changes that entry's route, and write the new filter entry afterwards. A
 write to filter entry ``i`` cancels every frame that matched ``i`` and has
 not yet read its route: such a frame is dropped and counted as
-cancelled. The stored result of a frame that was cut, or dropped as not
-taken in time, stays until its channel's next search, and a write to its
-entry in that time counts a cancel for it too.
+cancelled when the copy unit comes to it. A frame that was cut, or
+dropped as not taken in time, is never counted as cancelled.
 
 Host streams
 ------------
@@ -364,7 +363,8 @@ Switched-domain registers
   0x1006           ``CNT_QUEUE_FULL`` CNT  copies dropped, queue full or channel off
   0x1007           ``CNT_HOST_FULL``  CNT  copies dropped, host queue full
   0x1008           ``CNT_RETRY``      CNT  frames dropped by the retry limit
-  0x1009           ``CNT_CANCEL``     CNT  frames cancelled by a filter write
+  0x1009           ``CNT_CANCEL``     CNT  frames dropped, filter entry written
+                                           after the match
   0x100A           ``CNT_HOST_ERR``   CNT  host input framing errors
   0x1010 + 2k      ``PROF_PRESC(k)``  RW   k = 0..3: [7:0] presc, [11:8] num,
                                            [15:12] den
@@ -514,7 +514,7 @@ A count decrement and a count set on one slot        cannot meet: the count is s
                                                      be sent
 Two decrements of one slot in one cycle              both count
 Two slot requests in one cycle                       round robin; each gets a different slot
-Two searches in one cycle                            round robin; one search at a time, 64 cycles each
+Two searches in one cycle                            round robin; one search at a time, 69 cycles each
 Compaction and transmission of the head entry        compaction may move the entry; the head keeps
                                                      following it, and the end of the attempt frees the
                                                      entry where it is
@@ -538,7 +538,8 @@ filter result                                        ``can_copy`` has taken the 
                                                      every frame is copied by its own route
 ==================================================== ===================================================
 
-The first two rows are the gateway falling behind. The Specification
+The two rows on a filter or copy unit that is behind are the gateway
+falling behind. The Specification
 (Frame ends under load) gives the rates and loads at which they occur. A
 frame from the host input stream never falls behind: ``host_in_ready``
 stays low until ``can_copy`` has taken the previous frame.

@@ -235,7 +235,6 @@ Unit ports
   ``tbl_wdata[63:0]``       in
   ``tbl_rdata[63:0]``       out   valid with ``tbl_ready`` of a read
   ``busy_clear``            out   the clear after reset is running
-  ``ev_cancel``             out   a stored match was cancelled
   ========================= ===== ==========================================
 
   One result is kept for each source. A new search for a source
@@ -252,16 +251,17 @@ Unit ports
   ``res_index`` follow ``res_source`` in the same cycle, and are low for
   sources 17 to 31. ``res_take`` clears the result of ``res_source``. A
   result that is taken in the same cycle as a table write is not
-  cancelled. ``can_copy`` should also take the result of an aborted
-  frame, or a later table write may count a cancel for it.
+  cancelled. The stored result of an aborted or dropped frame stays until
+  the source's next grant, and a table write may mark it cancelled too.
+  That is why the cancel is counted by ``can_copy``, for a valid frame
+  whose result it finds cancelled, and not by the filter.
 
   A table access is taken when the unit is between searches, before any
   waiting search, so it waits at most for one search in progress.
   ``tbl_ready`` comes one cycle after the access is taken for a write and
   three cycles after it for a read. The access ends in the cycle of
   ``tbl_ready``, and ``tbl_valid`` in the next cycle starts a new access.
-  ``tbl_index`` must hold while ``tbl_rdata`` is read. ``ev_cancel`` gives
-  one pulse for each cancelled result, at most one in a cycle.
+  ``tbl_index`` must hold while ``tbl_rdata`` is read.
   ``busy_clear`` is a register that is high from reset until the last
   of the 64 clear writes has been issued.
 
@@ -288,7 +288,7 @@ Unit ports
   ``hq_desc[47:0]``         out
   ``hq_source[4:0]``        out
   ``ev_*``                  out   drop counters: no match, queue full,
-                                  host full
+                                  host full, cancelled
   ========================= ===== ==========================================
 
 ``can_sort``
@@ -506,7 +506,7 @@ SRAM wrappers
   ``ev_queue_full[15:0]``   in    from ``can_copy``, one bit per
                                   destination channel whose copy was dropped
   ``ev_host_full``          in    from ``can_copy``
-  ``ev_cancel``             in    from ``can_filter``
+  ``ev_cancel``             in    from ``can_copy``
   ``ev_host_err``           in    from ``can_host_in``
   ``tbl_flt_valid``         out   table access to ``can_filter``, held
                                   until ``tbl_flt_ready``

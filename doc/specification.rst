@@ -161,12 +161,15 @@ Mbit/s.
 Filter search rate
 ^^^^^^^^^^^^^^^^^^
 
-A search takes 256 / 4 = 64 cycles. The filter serves its ``ENGINES + 1``
-requesters (the engines and the host input) round robin, and an engine
-passes on its contexts' searches in the order in which their identifiers
-complete. A search is therefore done within
-``ceil(16 / ENGINES) x (ENGINES + 1) x 64`` cycles of its identifier,
-which is 1,536 cycles for two or three engines and 1,280 for four. At a
+A search takes 69 cycles: the grant, 64 read cycles of four entries and
+the drain of the compare pipeline, with one idle cycle between searches
+included. The filter serves its ``ENGINES + 1`` requesters (the engines and
+the host input) round robin, and each engine offers one search at a time
+from its contexts in turn. A search is therefore granted within
+``ceil(16 / ENGINES) x (ENGINES + 1) x 69`` cycles of its identifier,
+which is 1,656 cycles for two or three engines and 1,380 for four. Table
+accesses go ahead of waiting searches, at 2 cycles for a write and 4 for a
+read, so ring traffic adds a few tens of cycles to that bound. At a
 nominal rate of 1 Mbit/s or less, the shortest time from a complete
 identifier to the sixth bit of end of frame belongs to an FD base frame
 without payload at 1 Mbit/s and 8 Mbit/s, about 11 nominal bits and 32
@@ -195,39 +198,47 @@ the next start of frame is dropped whole and counted in
 channel copies takes ``7 + 2n`` cycles: one each for the take, the
 decision, the filter result, the route read, the mask and the space
 check, two per descriptor write, and one to return. The host copy goes
-into the host queue alongside. Each engine passes its records through one
-done port, and ``can_copy`` serves the lowest port first. A descriptor
-write waits while a re-sort reads the descriptor banks.
+into the host queue alongside. A host frame's record arrives in the
+cycle after its search is granted, so it can hold ``can_copy`` for up to
+68 cycles in the filter state before its writes. Each engine passes its
+records through one done port, and ``can_copy`` serves the lowest port
+first. A descriptor write waits while a re-sort reads the descriptor
+banks. A compaction of a destination queue holds ``can_copy`` in its write
+state until the compaction ends, but a compaction follows the end of a
+transmission, which no channel reaches while its bus carries the frames
+of the case below.
 
 The worst case has sixteen frames ending in the same bit, each routed to
-every other channel and the host, with every queue live. Engine 0's
-records go first, and the last record of engine 1 leaves its context
-after ``(2 x 8 - 2) x (7 + 2 x 15) = 518`` cycles. Sixteen re-sorts of
-full queues add up to 16 x 16 = 256 read cycles in the way, so the
-longest wait of a done record is 774 cycles. A compaction delays only the
-copy for the compacted queue, which ``can_copy`` writes last. For the
-searches, sixteen identifiers that complete together are granted within
-``8 x 3 x 69 = 1,656`` cycles (64 search cycles, the grant and the
-pipeline's drain). The frames of that case become valid at least 29 bits
-after their identifiers and start again 4 bits later.
+every other channel and the host, with every queue live, just after a
+host frame routed to all sixteen channels has been granted its search.
+The host record takes up to 68 + 7 + 2 x 16 = 107 cycles. Engine 0's
+records go next, and the last record of engine 1 leaves its context
+``(2 x 8 - 2) x (7 + 2 x 15) = 518`` cycles later. Sixteen re-sorts of full
+queues add up to 16 x 16 = 256 read cycles in the way, and the engines'
+rotation, the step from the sixth end-of-frame bit to the done port and
+the head loads of the re-sorts add about 25. The longest wait of a done
+record is therefore about 900 cycles. For the searches, sixteen
+identifiers that complete together are granted within 1,656 cycles. The
+frames of that case become valid at least 29 bits after their identifiers
+and start again 4 bits later.
 
 ============= =========== ============ ============ ======================
 Nominal rate  Bit, cycles 4 bits       33 bits      Outcome in the worst
                           (records)    (searches)   case
 ============= =========== ============ ============ ======================
 500 kbit/s    266.7       1,067        8,800        every frame forwarded
-1 Mbit/s      133.3       533          4,400        the last records can
-                                                    miss when re-sorts
-                                                    are in the way
+1 Mbit/s      133.3       533          4,400        the last 3 records
+                                                    miss, or up to 10 with
+                                                    re-sorts in the way
 Shortest      15          60           495          most frames dropped
 ============= =========== ============ ============ ======================
 
-A nominal bit of 194 cycles or more (687 kbit/s or less) forwards every
-frame in the worst case. With routes of four destinations, as in the peak
-workload, a record takes 15 cycles and the last one leaves its context
-after 14 x 15 + 256 = 466 cycles, within the 533 of 1 Mbit/s. Every dropped
-frame is counted. The testbench's overload run plays the worst case at
-the shortest nominal bit.
+A nominal bit of 225 cycles or more (590 kbit/s or less) forwards every
+frame in the worst case. With routes of four destinations and no host
+frame in the way, a record takes 15 cycles and the last one leaves its
+context after 14 x 15 + 256 + 25 = 491 cycles, within the 533 of
+1 Mbit/s. Every dropped frame is counted. The testbench's overload run
+plays the worst case at the shortest nominal bit.
 
 Figures from synthesis
 ^^^^^^^^^^^^^^^^^^^^^^

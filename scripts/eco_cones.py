@@ -334,9 +334,10 @@ def main():
     old_sources = {register_key(n): n for n, (m, _) in old.netlist.instances.items() if old.is_source(m)}
     new_sources = {register_key(n): n for n, (m, _) in new.netlist.instances.items() if new.is_source(m)}
     lockups = {k for k in old_sources if old.netlist.instances[old_sources[k]][0].startswith("sg13g2_dllrq")}
-    if set(new_sources) - set(old_sources) or set(old_sources) - set(new_sources) - lockups:
-        raise SystemExit(f"eco: registers differ: new {sorted(set(new_sources) - set(old_sources))[:5]}, "
-                         f"gone {sorted(set(old_sources) - set(new_sources) - lockups)[:5]}")
+    if set(new_sources) - set(old_sources):
+        raise SystemExit(f"eco: new registers {sorted(set(new_sources) - set(old_sources))[:5]}, "
+                         "which this script does not add")
+    gone = sorted(set(old_sources) - set(new_sources) - lockups)
 
     old_ends, new_ends = old.endpoints(), new.endpoints()
     changed = []
@@ -416,9 +417,19 @@ def main():
         instances[name][1][pin] = target
     old.index()
 
-    # dead gates, from the nets that the endpoints left
-    removed, dead_nets = [], []
+    # Registers and clock gates that the new netlist no longer has go first,
+    # then every gate left without loads.
+    removed, dead_nets, restitched = [], [], []
     queue = [net for net in left if net]
+    gone_pins = {}
+    for key in gone:
+        name = old_sources[key]
+        master, pins = instances.pop(name)
+        gone_pins[name] = (master, pins)
+        removed.append(name)
+        queue += [net for p, net in pins.items() if p not in library[master]["outputs"]]
+    old.index()
+
     while queue:
         net = queue.pop()
         if old.loads.get(net) or net in old.outputs.values() or net not in old.driver:
@@ -441,6 +452,36 @@ def main():
         for p in cell["outputs"]:
             old.driver.pop(pins.get(p), None)
 
+    # A removed scan flop's chain is closed around it: what its output still
+    # drives on the chain takes the flop's scan input instead.
+    for name, (master, pins) in gone_pins.items():
+        for pin in library[master]["outputs"]:
+            net = pins.get(pin)
+            users = old.loads.get(net, [])
+            def on_chain(user, depth=0):
+                master_of_user, pins_of_user = instances[user[0]]
+                if user[1] == "SCD" or (user[1] == "D" and master_of_user.startswith("sg13g2_dllrq")):
+                    return True
+                if REPEATER.match(master_of_user) and depth < 16:
+                    out = next(iter(pins_of_user[p] for p in library[master_of_user]["outputs"]))
+                    return all(on_chain(next_user, depth + 1) for next_user in old.loads.get(out, []))
+                return False
+            target = pins.get("SCD")
+            for _ in range(len(gone_pins)):
+                source = next((other for other, (m, p) in gone_pins.items()
+                               if target in [p.get(o) for o in library[m]["outputs"]]), None)
+                if source is None:
+                    break
+                target = gone_pins[source][1].get("SCD")
+            for user in users:
+                if not on_chain(user) or target is None:
+                    raise SystemExit(f"eco: removed register {name} still drives {user[0]}/{user[1]}")
+                instances[user[0]][1][user[1]] = target
+                restitched.append((user, target, net))
+            if net:
+                dead_nets.append(net)
+    old.index()
+
     # the edited netlist against the resynthesized one
     old.index()
     old.simulate()
@@ -453,6 +494,7 @@ def main():
     for copy in copies.values():
         changed_nets.update(copy["inputs"].values())
     changed_nets.update(net for net in left if net)
+    changed_nets.update(net for _, net, _ in restitched)
     changed_nets -= set(dead_nets)
     changed_nets.discard("1'b0")
     changed_nets.discard("1'b1")
@@ -476,6 +518,12 @@ def main():
         lines.append(f"set iterm [[$block findInst {word(old_sources[key])}] findITerm {pin}]")
         lines.append("$iterm disconnect")
         lines.append(f"$iterm connect [$block findNet {word(target)}]")
+    lines.append("")
+    lines.append("# scan chains closed around removed flops")
+    for (user, pin), net, _ in restitched:
+        lines.append(f"set iterm [[$block findInst {word(user)}] findITerm {pin}]")
+        lines.append("$iterm disconnect")
+        lines.append(f"$iterm connect [$block findNet {word(net)}]")
     lines.append("")
     lines.append("# dead gates")
     for name in removed:
@@ -506,7 +554,8 @@ def main():
     for copy in copies.values():
         by_master[copy["master"]] += 1
     summary = {"changed_endpoints": [f"{k}/{p}" for k, p in changed], "cells_added": len(copies),
-               "cells_removed": len(removed), "nets_added": len(new_nets), "nets_changed": len(changed_nets),
+               "cells_removed": len(removed), "registers_removed": [old_sources[k] for k in gone],
+               "scan_restitched": len(restitched), "nets_added": len(new_nets), "nets_changed": len(changed_nets),
                "added_by_master": dict(sorted(by_master.items())), "removed_cells": removed}
     json.dump(summary, open(arguments.summary, "w"), indent=1)
     print(f"eco: {len(changed)} register inputs changed, {len(copies)} cells added, {len(removed)} removed, "
