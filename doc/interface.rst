@@ -518,7 +518,9 @@ Two searches in one cycle                            round robin; one search at 
 Compaction and transmission of the head entry        compaction may move the entry; the head keeps
                                                      following it, and the end of the attempt frees the
                                                      entry where it is
-A copy for a queue being compacted                   the copy waits until the compaction ends
+A copy for a queue being compacted, or for a queue   the copy waits until the compaction ends; a queue
+whose span of 32 entries holds holes                 that holds back a copy is compacted before any
+                                                     other
 A copy for a full queue, a disabled or bus-off       dropped and counted; the slot's count covers only
 channel, or a full host queue                        the copies written
 A ring access and a reset of the switched domain     status 1 or 3

@@ -300,7 +300,11 @@ While a channel has holes and is not being scanned, ``can_sort`` compacts
 its live entries toward the oldest pointer in age order, reading one
 descriptor bank while writing the other. A queue is full only when all 32
 entries are valid, and a descriptor for a channel under compaction waits
-in ``can_copy``.
+in ``can_copy``. One compaction runs at a time. The queue whose span has
+reached 32 entries while a descriptor waits to be written into it goes
+first. The others follow in channel order. Without that rule, channels
+with lower numbers that keep leaving holes could hold a waiting
+descriptor, and with it ``can_copy``, for as long as their traffic lasts.
 
 A re-sort scans the live span from the oldest entry, one entry from each
 descriptor bank per cycle, and keeps the entry with the lowest sort key.

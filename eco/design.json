@@ -78,7 +78,9 @@
    "+test=resets",
    "+test=sequencer",
    "+test=decoder",
-   "+test=timing"
+   "+test=timing",
+   "+test=frames +seed=2 +short_nominal",
+   "+test=overload"
   ],
   "timescale": "1ns/1ps"
  },

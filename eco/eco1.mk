@@ -40,12 +40,17 @@ do-eco1-synth:
 	$(SYNTHESIS) $(ECO_SYNTH) $(FLOW_SDC) $(ECO_RTL) > $(ECO_SYNTH)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH)/synth.log; false)
 	cat $(ECO_SYNTH)/results.txt
 
-# database edits from the released final netlist and the new synthesis
+# Database edits from the released final netlist and the new synthesis. The
+# released netlist with the edits applied is proved equal to the patched RTL
+# before any layout work.
 eco1-edits: eco1-synth final
-	$(call eco_if_changed,$(ECO_BUILD)/edits.hash,$(FINAL_NETLIST) $(ECO_SYNTH)/cangw.v scripts/eco_cones.py,do-eco1-edits)
+	$(call eco_if_changed,$(ECO_BUILD)/edits.hash,$(FINAL_NETLIST) $(ECO_SYNTH)/cangw.v scripts/eco_cones.py tools/equivalence.sh,do-eco1-edits)
 
 do-eco1-edits:
 	python3 scripts/eco_cones.py $(FINAL_NETLIST) $(ECO_SYNTH)/cangw.v --prefix eco1 \
 	  --liberty $(ECO_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  $(foreach macro,$(MACRO_MASTERS),--lef $(ECO_PLATFORM)/lef/$(macro).lef) \
-	  --edits $(ECO_EDITS) --summary $(ECO_BUILD)/edits.json
+	  --edits $(ECO_EDITS) --summary $(ECO_BUILD)/edits.json --netlist $(ECO_BUILD)/edited.v
+	$(EQUIVALENCE) $(ECO_BUILD)/equivalence $(ECO_BUILD)/edited.v $(ECO_SYNTH)/stages $(ECO_RTL) \
+	  > $(ECO_BUILD)/equivalence.log 2>&1 || { tail -5 $(ECO_BUILD)/equivalence.log; echo "eco1: the edited netlist is not proved equal to the patched RTL"; exit 1; }
+	@echo "eco1: the edited netlist is proved equal to the patched RTL"

@@ -15,12 +15,13 @@ import argparse
 import hashlib
 import json
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
 import numpy as np
 
-WORDS = 64
+WORDS = 128
 HELD_LOW = ("scan_en", "test_mode")
 
 KEPT = re.compile(r"^sg13g2_(antennanp|fill_\d+|decap_\d+|sighold)$")
@@ -205,9 +206,19 @@ def register_key(name):
     return re.sub(r"\$_[A-Z0-9]+_$", "", name)
 
 
+# Each source is one with a chance that changes from word to word, the same
+# for a source in both netlists. Fair words alone seldom reach states such as
+# "no channel flushing" among sixteen flags.
+BIASES = np.array([0.5, 0.03, 0.97, 0.15, 0.85])
+
+
 def random_word(text):
     seed = int.from_bytes(hashlib.blake2b(text.encode(), digest_size=8).digest(), "little")
-    return np.frombuffer(np.random.default_rng(seed).bytes(8 * WORDS), dtype=np.uint64).copy()
+    generator = np.random.default_rng(seed)
+    chance = generator.choice(BIASES, size=WORDS)
+    chance[:WORDS // 4] = 0.5
+    bits = generator.random((WORDS, 64)) < chance[:, None]
+    return np.packbits(bits, axis=1, bitorder="little").view(np.uint64).reshape(WORDS).copy()
 
 
 ZERO = np.zeros(WORDS, dtype=np.uint64)
@@ -288,6 +299,33 @@ class Model:
             raise SystemExit(f"eco: {len(combinational) - done} gates lie on a combinational loop")
         self.value = value
 
+    def support(self, net):
+        """The registers, macros and ports that a net's cone reads."""
+        if not hasattr(self, "supports"):
+            self.supports = {}
+        found, stack, seen = set(), [net], set()
+        while stack:
+            item = stack.pop()
+            if item in seen or item is None:
+                continue
+            seen.add(item)
+            if item in self.supports:
+                found |= self.supports[item]
+                continue
+            driver = self.driver.get(item)
+            if driver is None:
+                if item not in ("1'b0", "1'b1") and item not in HELD_LOW:
+                    found.add(item)
+                continue
+            name, pin = driver
+            master, pins = self.netlist.instances[name]
+            if self.is_source(master):
+                found.add(register_key(name))
+                continue
+            stack += [pins.get(p) for p in self.library[master]["inputs"]]
+        self.supports[net] = frozenset(found)
+        return self.supports[net]
+
     def key(self, net):
         word = self.value.get(net)
         return None if word is None else word.tobytes()
@@ -306,6 +344,150 @@ class Model:
         return found
 
 
+def smt_cone(model, net, prefix, lines, done):
+    """SMT definitions of a net's cone, sources as shared constants."""
+    stack = [net]
+    order = []
+    while stack:
+        item = stack.pop()
+        if item in done:
+            continue
+        driver = model.driver.get(item)
+        if driver is None or model.is_source(model.netlist.instances[driver[0]][0]):
+            done[item] = "|s " + (register_key(driver[0]) + "/" + driver[1] if driver else item) + "|"
+            continue
+        name, pin = driver
+        master, pins = model.netlist.instances[name]
+        inputs = [pins.get(p) for p in model.library[master]["inputs"]]
+        waiting = [i for i in inputs if i not in done]
+        if waiting:
+            stack.append(item)
+            stack += waiting
+            continue
+        text = model.library[master]["outputs"][pin]
+        operands = {p: done[pins[p]] if p in pins else "false" for p in model.library[master]["inputs"]}
+        expression = re.sub(r"\b[A-Za-z_]\w*\b", lambda m: operands.get(m.group(0), m.group(0)), text)
+        done[item] = f"|{prefix} {item}|"
+        lines.append(f"(define-fun {done[item]} () Bool {to_smt(expression)})")
+    return done[net]
+
+
+def to_smt(text):
+    """A Liberty expression with operands already replaced, as an SMT term."""
+    tokens = re.findall(r"\|[^|]*\||true|false|[()!*+^]|\b0\b|\b1\b", text)
+    position = 0
+
+    def primary():
+        nonlocal position
+        token = tokens[position]
+        position += 1
+        if token == "(":
+            value = disjunction()
+            position += 1
+            return value
+        if token == "!":
+            return f"(not {primary()})"
+        return {"0": "false", "1": "true"}.get(token, token)
+
+    def conjunction():
+        nonlocal position
+        value = primary()
+        while position < len(tokens) and tokens[position] in ("*", "^"):
+            operator = tokens[position]
+            position += 1
+            value = f"({'and' if operator == '*' else 'xor'} {value} {primary()})"
+        return value
+
+    def disjunction():
+        nonlocal position
+        value = conjunction()
+        while position < len(tokens) and tokens[position] == "+":
+            position += 1
+            value = f"(or {value} {conjunction()})"
+        return value
+
+    return disjunction()
+
+
+def proved_equal(old, old_net, new, new_net, solver):
+    lines, sources = [], {}
+    left = smt_cone(old, old_net, "a", lines, {"1'b0": "false", "1'b1": "true", **{p: "false" for p in HELD_LOW}})
+    right = smt_cone(new, new_net, "b", lines, {"1'b0": "false", "1'b1": "true", **{p: "false" for p in HELD_LOW}})
+    names = sorted(set(re.findall(r"\|s [^|]*\|", "\n".join(lines) + left + right)))
+    text = "\n".join([f"(declare-const {name} Bool)" for name in names] + lines +
+                      [f"(assert (not (= {left} {right})))", "(check-sat)"])
+    result = subprocess.run([solver, "-in", "-T:60"], input=text, capture_output=True, text=True)
+    answer = result.stdout.strip()
+    if answer not in ("sat", "unsat"):
+        raise SystemExit(f"eco: the solver gave no answer ({answer or result.stderr.strip()[:200]})")
+    return answer == "unsat"
+
+
+def verilog_name(name):
+    if re.fullmatch(r"[A-Za-z_][\w$]*(\[\d+\])?", name):
+        return name
+    return "\\" + name.replace("\\[", "[").replace("\\]", "]") + " "
+
+
+def write_verilog(netlist, instances, library, path):
+    """The edited netlist, flat, ports as the released one declares them but
+    for the scan outputs, which the equivalence proof leaves out."""
+    dropped = {p for p in netlist.outputs if p.startswith(("scan_out", "scan_aon_out"))}
+    netlist = type("Ports", (), {"inputs": netlist.inputs, "outputs": [p for p in netlist.outputs if p not in dropped],
+                                 "widths": netlist.widths,
+                                 "assigns": netlist.assigns})
+    ports = []
+    for name, width in netlist.widths.items():
+        if f"{name}[{width[1]}]" in netlist.inputs or f"{name}[{width[1]}]" in netlist.outputs:
+            ports.append(name)
+    scalar_ports = [p for p in netlist.inputs + netlist.outputs if "[" not in p]
+    lines = [f"module cangw({', '.join(dict.fromkeys(scalar_ports + ports))});"]
+    declared = set()
+    for kind, bits in (("input", netlist.inputs), ("output", netlist.outputs)):
+        for bit in bits:
+            base = bit.split("[")[0] if bit.endswith("]") and bit.split("[")[0] in netlist.widths else bit
+            if base in declared:
+                continue
+            declared.add(base)
+            if base in netlist.widths:
+                high, low = netlist.widths[base]
+                lines.append(f"  {kind} [{high}:{low}] {base};")
+            else:
+                lines.append(f"  {kind} {verilog_name(base)};")
+    nets = set()
+    for master, pins in instances.values():
+        nets.update(pins.values())
+    for net in sorted(nets):
+        base = net.split("[")[0] if net.endswith("]") and "\\" not in net else net
+        if net in ("1'b0", "1'b1") or base in declared:
+            continue
+        if base in netlist.widths:
+            high, low = netlist.widths[base]
+            lines.append(f"  wire [{high}:{low}] {base};")
+        else:
+            lines.append(f"  wire {verilog_name(net)};")
+        declared.add(base)
+    for left, right in netlist.assigns:
+        lines.append(f"  assign {verilog_name(left)} = {verilog_name(right)};")
+    for name, (master, pins) in instances.items():
+        buses = defaultdict(dict)
+        for pin, net in pins.items():
+            match = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
+            if match:
+                buses[match.group(1)][int(match.group(2))] = net
+            else:
+                buses[pin][None] = net
+        connections = []
+        for pin, bits in buses.items():
+            if None in bits:
+                connections.append(f".{pin}({verilog_name(bits[None])})")
+            else:
+                connections.append(f".{pin}({{{', '.join(verilog_name(bits[i]) for i in sorted(bits, reverse=True))}}})")
+        lines.append(f"  {master} {verilog_name(name)} ({', '.join(connections)});")
+    lines.append("endmodule")
+    open(path, "w").write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("released")
@@ -315,6 +497,8 @@ def main():
     parser.add_argument("--edits", required=True)
     parser.add_argument("--summary", required=True)
     parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--solver", default="z3")
+    parser.add_argument("--netlist", help="the edited netlist, written for the equivalence proof")
     arguments = parser.parse_args()
     sys.setrecursionlimit(100000)
 
@@ -339,6 +523,9 @@ def main():
                          "which this script does not add")
     gone = sorted(set(old_sources) - set(new_sources) - lockups)
 
+    def gone_keys(old, new):
+        return gone + sorted(lockups)
+
     old_ends, new_ends = old.endpoints(), new.endpoints()
     changed = []
     for end, net in sorted(new_ends.items()):
@@ -346,12 +533,21 @@ def main():
             raise SystemExit(f"eco: {end} has no released counterpart")
         if new.key(net) != old.key(old_ends[end]):
             changed.append(end)
+        elif end[0] != "port" and new.support(net) != old.support(old_ends[end]) - set(gone_keys(old, new)):
+            # equal on every pattern, yet it reads other registers: a proof decides
+            if not proved_equal(old, old_ends[end], new, net, arguments.solver):
+                changed.append(end)
     for end in changed:
         if end[0] == "port":
             raise SystemExit(f"eco: output port {end[1]} changed, which needs a clamp review")
 
-    # Released nets by signature. Nets of the strip and clocks are never borrowed,
-    # and a net whose driver is no repeater is preferred.
+    # Released nets by signature and by the registers that they read, so that
+    # a function that differs only in states the patterns miss is not taken
+    # for an old one. Nets of the strip and clocks are never borrowed, and a
+    # net whose driver is no repeater is preferred.
+    def reads(model, net):
+        return hashlib.blake2b("\n".join(sorted(model.support(net))).encode(), digest_size=16).digest()
+
     candidates = {}
     for net, (name, pin) in old.driver.items():
         master = old.netlist.instances[name][0]
@@ -359,26 +555,27 @@ def main():
             continue
         rank = 1 if REPEATER.match(master) else 0
         key = old.key(net)
-        if key is not None and (key not in candidates or rank < candidates[key][0]):
+        if key is None:
+            continue
+        key += reads(old, net)
+        if key not in candidates or rank < candidates[key][0]:
             candidates[key] = (rank, net)
     for port in old.netlist.inputs:
         if port not in HELD_LOW and old.key(port) is not None:
-            candidates[old.key(port)] = (-1, port)
-    candidates[ZERO.tobytes()] = candidates.get(ZERO.tobytes(), (9, None))
-    candidates[ONE.tobytes()] = candidates.get(ONE.tobytes(), (9, None))
+            candidates[old.key(port) + reads(old, port)] = (-1, port)
 
     copies, new_nets, chosen = {}, [], {}
 
     def borrow(net):
         if net in chosen:
             return chosen[net]
-        key = new.key(net)
+        key = new.key(net) + reads(new, net)
         if key in candidates and candidates[key][1] is not None:
             chosen[net] = candidates[key][1]
             return chosen[net]
         name, pin = new.driver[net]
         master, pins = new.netlist.instances[name]
-        inverse = (~new.value[net]).tobytes()
+        inverse = (~new.value[net]).tobytes() + reads(new, net)
         if inverse in candidates and candidates[inverse][1] is not None:
             # the released netlist holds the complement: one inverter serves
             source = candidates[inverse][1]
@@ -489,6 +686,9 @@ def main():
     mismatches = [end for end, net in new_ends.items() if new.key(net) != old.key(edited_ends.get(end))]
     if mismatches:
         raise SystemExit(f"eco: {len(mismatches)} endpoints still differ after the edits, first {mismatches[:3]}")
+
+    if arguments.netlist:
+        write_verilog(old.netlist, instances, library, arguments.netlist)
 
     changed_nets = set(new_nets) | {target for _, target in rewired}
     for copy in copies.values():
