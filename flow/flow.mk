@@ -134,3 +134,4 @@ placed-picture: place
 
 include flow/signoff.mk
 include flow/handoff.mk
+include flow/eco1.mk
