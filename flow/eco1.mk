@@ -11,7 +11,7 @@ ECO1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 ECO1_RUN = $(ECO1_ORFS) run RUN_SCRIPT=$(abspath flow/eco1.tcl)
 ECO1_INPUTS = flow/eco1.tcl flow/config.mk flow/domains.tcl flow/eco.tcl flow/fastroute.tcl $(CONSTRAINTS)
 
-.PHONY: eco1 eco1-edit eco1-route eco1-repair
+.PHONY: eco1 eco1-edit eco1-route eco1-repair eco1-checks
 .PHONY: do-eco1-edit do-eco1-route do-eco1-repair do-eco1-final
 
 eco1: eco1-repair
@@ -61,3 +61,14 @@ do-eco1-final:
 	cp $(ECO1_RESULTS)/6_final.def $(ECO1_STAGES)/6_final.def
 	cp $(ECO1_RESULTS)/6_final.gds $(ECO1_STAGES)/6_final.gds
 	cp $(ECO1_RESULTS)/6_final.v $(ECO1_STAGES)/6_final.v
+
+# The own layout checks read the ECO's final layout. They are called with
+# FLOW_BUILD set to the ECO's folder, and never through own-checks, whose
+# dependence on final would build release 1.0's stages there.
+ECO1_CHECKS = $(filter-out mutant-proofs,$(OWN_CHECKS))
+eco1-checks: eco1
+	@status=0; \
+	for check in $(ECO1_CHECKS); do \
+	  $(MAKE) --no-print-directory -f flow/flow.mk FLOW_BUILD=$(ECO1_BUILD) $$check || { echo "$$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
