@@ -18,6 +18,17 @@ proc cell_places {} {
   return $places
 }
 
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]]
+  }
+  return $pins
+}
+
 proc report_moves {places} {
   set moved 0
   set added 0
@@ -35,6 +46,7 @@ proc report_moves {places} {
 if {$step eq "edit"} {
   remove_fillers
   set places [cell_places]
+  set pins_before [net_pins]
 
   global_route -start_incremental
   source $::env(ECO_EDITS)
@@ -169,7 +181,9 @@ if {$step eq "edit"} {
   }
 
   # Every net whose pins changed or moved loses its wires, so that the
-  # incremental global route and the detailed router take it anew.
+  # incremental global route and the detailed router take it anew. Nets
+  # whose pins differ from before the edits are taken too, since a stale
+  # wire would still run to a removed pin.
   set changed [dict create]
   foreach name $eco_changed_nets {
     set net [$block findNet $name]
@@ -177,14 +191,14 @@ if {$step eq "edit"} {
       dict set changed $name $net
     }
   }
-  foreach inst [dict values $added] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set changed [$net getName] $net
-      }
+  set unlisted 0
+  dict for {name pins} [net_pins] {
+    if {![dict exists $changed $name] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins)} {
+      dict set changed $name [$block findNet $name]
+      incr unlisted
     }
   }
+  puts "eco: $unlisted nets with changed pins are missing from eco_changed_nets"
   set unwired 0
   foreach net [dict values $changed] {
     if {[$net getWire] ne "NULL"} {
