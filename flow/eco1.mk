@@ -1,6 +1,6 @@
 # ECO 1 on the routed layout of release 1.0. The edits come as OpenROAD
-# network commands in ECO1_EDITS; each step keeps its database in the ECO's
-# own results folder and reruns only when the content of its inputs changes.
+# network commands in ECO1_EDITS. Each step keeps its database in the ECO's
+# results folder and reruns only when the content of its inputs changes.
 ECO1_BUILD = build/eco1
 ECO1_EDITS ?= $(ECO1_BUILD)/edits.tcl
 ECO1_STAGES = $(ECO1_BUILD)/stages
