@@ -134,4 +134,3 @@ placed-picture: place
 
 include flow/signoff.mk
 include flow/handoff.mk
-include flow/eco1.mk
