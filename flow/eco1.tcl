@@ -164,6 +164,45 @@ if {$step eq "edit"} {
     [tcl::mathfunc::max 0 {*}$distances]]
   report_moves $places
 
+  # The new cells carry synthesis's sizes, and the released nets that they
+  # borrow now drive more. Both are repaired on the placed wires while the
+  # released cells keep their sizes and places, and the strip's nets stay
+  # unbuffered.
+  set held [eco_hold_strip_nets]
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $added [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend kept $inst
+    }
+  }
+  estimate_parasitics -placement
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  foreach inst $kept {
+    $inst setDoNotTouch 0
+  }
+  unset_dont_touch [get_nets $held]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  report_moves $places
+  set added [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $places [$inst getName]]} {
+      dict set added [$inst getName] $inst
+    }
+  }
+
   # supplies and domain of the new cells
   global_connect
   foreach inst [dict values $added] {
@@ -220,10 +259,22 @@ if {$step eq "route"} {
 # The flow's hook after detailed routing repairs the extracted layout and
 # routes again with the arguments that it reads from all_args, the name
 # under which the flow's routing step keeps them.
+# Released cells stay where they are during the repair: only the new cells
+# and the repair's own buffers are legalized.
 if {$step eq "repair"} {
   set places [cell_places]
+  set released {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco1_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend released $inst
+    }
+  }
   set ::all_args $route_args
   source $::env(POST_DETAIL_ROUTE_TCL)
+  foreach inst $released {
+    $inst setPlacementStatus PLACED
+  }
   report_moves $places
 
   # The kit's diode also ties to the supply, so new diodes on nets that are
