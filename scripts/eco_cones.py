@@ -618,6 +618,7 @@ def main():
     # then every gate left without loads.
     removed, dead_nets, restitched = [], [], []
     queue = [net for net in left if net]
+    lost_pins = set()
     gone_pins = {}
     for key in gone:
         name = old_sources[key]
@@ -625,6 +626,7 @@ def main():
         gone_pins[name] = (master, pins)
         removed.append(name)
         queue += [net for p, net in pins.items() if p not in library[master]["outputs"]]
+        lost_pins.update(net for p, net in pins.items() if p not in library[master]["outputs"])
     old.index()
 
     while queue:
@@ -646,6 +648,7 @@ def main():
             if source in old.loads and (name, p) in old.loads[source]:
                 old.loads[source].remove((name, p))
                 queue.append(source)
+                lost_pins.add(source)
         for p in cell["outputs"]:
             old.driver.pop(pins.get(p), None)
 
@@ -695,6 +698,7 @@ def main():
         changed_nets.update(copy["inputs"].values())
     changed_nets.update(net for net in left if net)
     changed_nets.update(net for _, net, _ in restitched)
+    changed_nets.update(lost_pins)
     changed_nets -= set(dead_nets)
     changed_nets.discard("1'b0")
     changed_nets.discard("1'b1")
