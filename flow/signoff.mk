@@ -21,6 +21,7 @@ signoff: final
 	  $(MAKE) --no-print-directory -f flow/flow.mk $$check || { echo "$$check: FAIL"; status=1; }; \
 	done; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) --out $(SIGNOFF_OUT) -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -f Makefile eco1-signoff || status=1; \
 	exit $$status
 
 own-checks: final
