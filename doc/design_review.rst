@@ -185,3 +185,83 @@ Second review
      - Diodes on such nets only in the always-on strip, or repair by layer
        change.
      - The antenna diode script in the sign-off make target
+
+Review of the release 1.1 fix
+-----------------------------
+
+The fix of release 1.1 had the same kind of review: one reviewer with no
+part in it, given the requirements, the specification and the fix, worked
+concrete cases through it, partly by simulation with a scratch overload run
+and partly cycle by cycle from the RTL. The first row is the fault that the
+fix mends. Runs are those of the testbench of release 1.1 (the patch in
+eco/).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E0
+     - Sixteen channels receiving short frames at a short nominal bit: a
+       frame's search is still waiting when the channel's next frame
+       overwrites the identifier register, and the copy unit reads a
+       result that belongs to a later frame of the same channel, so copies
+       go where no route of theirs sends them.
+     - serious
+     - A done record waits for its search grant, a source's next search
+       waits while its record is in the done port, and a frame not taken
+       by the next start of frame is dropped and counted in
+       ``CNT_NO_SLOT`` (runs/eco1_fixes.rst).
+     - ``+test=overload``, ``+test=frames +seed=2 +short_nominal``; both
+       fail on release 1.0 (runs/eco1_diagnosis.rst)
+   * - E1
+     - A frame dropped at the next start of frame, whose search ran
+       later, left a stored hit; a table write to that entry marked it
+       cancelled and counted it, so the frame was counted twice (192
+       valid frames, 218 counted, with 30 writes during the load).
+     - serious
+     - The copy unit counts a cancel when a valid frame finds its result
+       cancelled; the filter no longer counts.
+     - the review's scratch overload run with table writes (192 = 192
+       after the fix); ``+test=drops`` (table update during reception)
+   * - E2
+     - The worst case of frame ends left out a host record already in the
+       copy unit, about 107 cycles, so 687 kbit/s was not enough to
+       forward every frame.
+     - serious
+     - The derivation counts the host record and the small terms: about
+       900 cycles, every frame forwarded at 590 kbit/s or less
+       (Specification, Frame ends under load).
+     - reasoning only; ``+test=overload`` plays the worst case at the
+       shortest nominal bit
+   * - E3
+     - The specification named an overload run that the testbench did not
+       have, and the reference model knew neither drop rule.
+     - serious
+     - The overload run was added, with a scoreboard that accepts any
+       outcome the drop rules allow.
+     - ``+test=overload``
+   * - E4
+     - The filter's search rate used 64 cycles in one place and 69 in
+       another, and table accesses can go ahead of waiting searches.
+     - minor
+     - 69 cycles throughout, and the table accesses noted.
+     - none needed
+   * - E5
+     - A compaction was said to delay only the copy for its queue, but the
+       copy unit stays in its write state until every copy is written.
+     - minor
+     - Wording. The overload run then showed the walker starving a queue
+       whose full span held back a write; that queue is now compacted
+       first.
+     - ``+test=overload`` (failed with a 69 us stall before the walker
+       change)
+   * - E6
+     - A wrong reference to rows of the table of where requests meet.
+     - minor
+     - Wording.
+     - none needed
