@@ -140,3 +140,12 @@ eco1-signoff: eco1
 	$(MAKE) --no-print-directory -f Makefile eco1-checks || status=1; \
 	signoff run $(ECO1_SIGNOFF_CONFIG) --out $(ECO1_SIGNOFF_OUT) -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
+
+# the kit's full deck on the ECO's final layout, as make drc-full on release 1.0's
+ECO1_DRC_FULL_OUT = $(ECO1_BUILD)/signoff_drc_full
+.PHONY: eco1-drc-full
+eco1-drc-full: eco1
+	sed -e 's/^extra_rules = false/extra_rules = true/' -e 's/^design = /patience = 4\ndesign = /' \
+	  $(ECO1_SIGNOFF_CONFIG) > $(ECO1_BUILD)/cangw_eco1_drc_full.toml
+	grep -q "^extra_rules = true" $(ECO1_BUILD)/cangw_eco1_drc_full.toml
+	signoff run $(ECO1_BUILD)/cangw_eco1_drc_full.toml --only drc --out $(ECO1_DRC_FULL_OUT) -j $(FLOW_THREADS)
