@@ -7,12 +7,43 @@ switched supply ``VDD_SW`` from an external load switch, an always-on
 supply ``VDD_AON``, two unrelated clocks, a host DMA on two 64-bit
 streams and a place on the chip's register ring.
 
+Releases
+--------
+
+The views describe release 1.1, a functional ECO on the layout of
+release 1.0. Its netlist and layout are release 1.0's with the edits of the
+fix, and the outline, pins, pin order, supply taps and the place of every
+other cell are unchanged.
+
+============ ============================================================
+Release      Change seen at the ports and registers
+============ ============================================================
+1.0          first release
+1.1          No port changes. A valid frame that the filter or the copy
+             unit has not taken by its channel's next start of frame is
+             dropped and counted in ``CNT_NO_SLOT`` (0x1005), and a frame
+             whose identifier completes while the channel's previous frame
+             still waits gets no slot and is counted there too. Release
+             1.0 could instead copy such a frame by the route of a later
+             frame of the same channel. ``CNT_CANCEL`` (0x1009) counts a
+             cancelled frame when the copy unit reaches it, and no longer
+             counts the stored result of a frame already dropped. The
+             register map is unchanged.
+============ ============================================================
+
+Software that reads ``CNT_NO_SLOT`` as a count of slot shortage alone must
+allow for the new cause. The Specification (Frame ends under load) gives
+the loads at which frames are dropped for lack of time: every frame is
+forwarded at a nominal rate of 590 kbit/s or less, and at 1 Mbit/s with
+routes of four destinations and no host frame in the way.
+
 Hand-off views
 --------------
 
 ``make handoff`` builds every view from a clean checkout, from the final
 layout of the flow, into ``handoff/`` of the flow's build folder, and
-``make check-handoff`` reads them back.
+``make check-handoff`` reads them back. ``make eco1-handoff`` does both for
+release 1.1, from the ECO's final layout in the ECO's build folder.
 
 ======================== ===================================================== ==================================================
 File                     Contents                                              How it is made

@@ -77,10 +77,27 @@ Run             Covers
                 while ``can_rx`` stays dominant without a new edge, and received
                 frames cut by clearing ``enable`` just after the sixth EOF bit and
                 while the identifier's slot request is under way
+``frames +seed=2 +short_nominal``
+                the frames run with every channel but channel 0 at the 150 ns
+                nominal bit (20 quanta of one cycle, phase segment 2 less SJW at 12
+                cycles), without the sort-order step, whose wait is set for 4 Mbit/s;
+                a routed frame with no copy anywhere must show as a no-slot drop
+``overload``    sixteen channels receiving back-to-back shortest frames (remote or
+                without payload) at the shortest nominal bit that the timing rules
+                allow (15 cycles: quanta of one cycle, ``tseg1`` 2, ``tseg2`` 12,
+                ``sjw`` 1), ten a channel, every route naming every channel and the
+                host with a rewrite, one frame in three matching nothing; every copy
+                is held to its frame's route, the host stream to each source's order,
+                equal keys to queue order, and the frames received to those forwarded
+                plus ``CNT_NO_MATCH`` and ``CNT_NO_SLOT``, with all 256 slots free
+                after the drain
 =============== ===================================================================
 
-Every run passes on the current design. A run that failed would be listed
-in signoff/pending with its symptom.
+The last two runs came with release 1.1, and both fail on release 1.0's
+RTL (runs/eco1_diagnosis.rst). The runs of release 1.1 are those of its
+design description in eco/, which lists the testbench of the patched copy.
+Every run passes on the RTL of release 1.1. A run that failed would be
+listed in signoff/pending with its symptom.
 
 Re-sort testbench
 -----------------
@@ -147,13 +164,18 @@ are not yet covered:
   rules' minimum. 1 Mbit/s nominal runs in ``workload``, ``timing``, the
   error-flag part of ``errors`` and channel 0 of ``frames``; 500 kbit/s in
   one exchange; 5 Mbit/s data not at all.
-* At the 150 ns nominal bit, ``frames`` failed with seed 2: copies went to
-  channels that no route names, and the host stream left its queue order.
-  The likely cause is that sixteen channels then receive short frames
-  faster than one filter search per 64 cycles can serve them, while a done
-  record may wait only four nominal bits (80 cycles). It was not
-  diagnosed, and whether the block must stay correct there is open, so
-  ``frames``, ``drops`` and ``resets`` stay at 4 Mbit/s.
+* ``frames``, ``drops`` and ``resets`` run at 4 Mbit/s nominal, and only
+  ``frames +seed=2 +short_nominal`` and ``overload`` run faster nominal
+  bits.
+* The counters are global, so the overload run holds the frames received
+  to those forwarded and counted in total, not per channel. It accepts a
+  frame that matches nothing in either ``CNT_NO_MATCH`` or ``CNT_NO_SLOT``,
+  because a frame can be dropped for lack of time before its search ends.
+* The overload run's outside nodes win every arbitration, so the block
+  sends only after the load, and ten frames a channel are used.
+* No latency from the sixth end-of-frame bit to a queued copy is
+  specified. The short-bit frames run allows 12 us, and the overload run's
+  key-order check 10 us.
 * The error flag found in the data phase at 1 Mbit/s nominal lies within
   a few nanoseconds of the check's upper bound (nominal phase segment 2
   plus 60 ns), depending on where the longer quanta fall. A change of the

@@ -149,3 +149,9 @@ eco1-drc-full: eco1
 	  $(ECO1_SIGNOFF_CONFIG) > $(ECO1_BUILD)/cangw_eco1_drc_full.toml
 	grep -q "^extra_rules = true" $(ECO1_BUILD)/cangw_eco1_drc_full.toml
 	signoff run $(ECO1_BUILD)/cangw_eco1_drc_full.toml --only drc --out $(ECO1_DRC_FULL_OUT) -j $(FLOW_THREADS)
+
+# hand-off views of the ECO's final layout, read back against its sign-off run
+.PHONY: eco1-handoff
+eco1-handoff: eco1
+	$(MAKE) --no-print-directory -f Makefile -o final FLOW_BUILD=$(ECO1_BUILD) SIGNOFF_CONFIG=$(ECO1_SIGNOFF_CONFIG) \
+	  SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) handoff check-handoff
