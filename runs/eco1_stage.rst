@@ -11,12 +11,15 @@ take the A and B nets of a ``nand2`` in four of those units and drive its
 A input through a new net, which keeps the function. The edits change 137
 nets. Every cell picked had at least 1 ns of setup slack.
 
-The edits are the network commands that the edit generator will write
-(``make_net``, ``make_instance``, ``disconnect_pin``, ``connect_pin``,
-``delete_instance``, ``delete_net``), and each works on the router's
-database. A new instance is unplaced and has no supply until the stage
-places it and runs ``global_connect``. Names are given as the database
-spells them, brackets escaped, inside braces (``{u_filter.res_index_q\[56\]}``).
+The stand-in edits used the network commands (``make_net``,
+``make_instance``, ``disconnect_pin``, ``connect_pin``, ``delete_instance``,
+``delete_net``), and each works on the router's database. The edits of the
+real fix (runs/eco1_record.rst) are database calls of the same kind
+(``dbNet_create``, ``dbInst_create``, connect and disconnect of a pin,
+``dbInst_destroy``). A new instance is unplaced and has no supply until the
+stage places it and runs ``global_connect``. Names are given as the
+database spells them, brackets escaped, inside braces
+(``{u_filter.res_index_q\[56\]}``).
 
 Steps
 -----
