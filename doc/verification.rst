@@ -116,7 +116,9 @@ Mutant survivors
 
 The RTL with clock gating throughout moved the sign-off's draw. Of the 30
 mutants over all modules, 26 are caught (the bar is 85%), and of the 20 in
-control logic, 19. Three survivors of the first draw on the gated RTL were
+control logic, 19. On the RTL of release 1.1 the draw over all modules is
+the same, with the same four survivors, and of the 20 in control logic 18
+are caught: 94 and a new draw, 110, survive. Three survivors of the first draw on the gated RTL were
 caught by checks added for them in the ``timing`` run: the edge detector's
 previous value held at 1 (an error flag after a failed data-phase check
 comes four cycles early), and two faults of the ok bit of an engine's done
@@ -150,6 +152,18 @@ cleared while disabled                              cycle after ``enable`` is se
                                                     that equals the write taking effect one
                                                     cycle later, which the Interface chapter
                                                     leaves free
+110 (control, release 1.1): the wrap guard of      drawn in release 1.1's control set. The
+``shadow_q`` in ``can_bittime`` stuck at 1          count reaches 0 only more than ``tseg2``
+                                                    nominal quanta after a data sample point,
+                                                    but the engine writes a data-phase error
+                                                    within ``NCTX + 3`` cycles, and the timing
+                                                    rules keep ``tseg2`` above that; an error
+                                                    between ``BRS`` and the first data sample
+                                                    point cannot occur. A probe of every bit
+                                                    of a frame disturbed at 8 Mbit/s with the
+                                                    150 ns nominal bit read the count at 3 to
+                                                    10 at every error. Reasoning and that
+                                                    probe only
 =================================================== =========================================
 
 Known weaknesses
