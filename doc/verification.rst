@@ -25,73 +25,73 @@ backpressure, and a ring master writes and reads registers on
 ``ring_clk``. A reference model of the block at its ports scores every
 frame, copy, drop, counter, register read and sequencer output.
 
-=============== ===================================================================
-Run             Covers
-=============== ===================================================================
-``workload``    all sixteen channels, back-to-back 64-byte FD frames at 1 Mbit/s
-                nominal and exactly 8 Mbit/s data, four destinations each, one frame
-                in five from the outside node, data phases overlapped, in one round
-                (``+rounds=N`` for more); ``FIGURE data_phase_mbps`` and the steady
-                window for power, which is the last round
-``frames``      classic and FD frames of every length, base and extended
-                identifiers, remote frames, rewrite, host in and out with
-                backpressure, bytes past the length zero on ``host_out``, sort
-                order of standard 0x010 against extended 0x00040000
-``errors``      bus errors, lost arbitration, error passive, bus-off and recovery,
-                retry limit, an error flag forced in the sixth end-of-frame bit,
-                all sixteen channels bus-off at once (through failed attempts and
-                through dominant bits after an error flag) with their copies
-                dropped
-``drops``       full queues, no free slot, zero mask, full host queue with the
-                free-slot count checked after draining, host framing errors, a
-                partial table reload, a filter entry rewritten during a reception,
-                a core reset with every queue full and 32 entries per queue after
-``resets``      each reset alone in mid-traffic and both together at the minimum
-                length, from the state left by traffic at a random moment, in each
-                cycle of a ring-to-core transfer, ``core_rst_n`` in each word of a
-                host frame in both directions, and an access in the first cycle
-                after each reset
-``sequencer``   sleep entry and wake through the ring and by selective wake, the
-                transition tour of the sequencer's state graph with quiet outputs
-                checked, ring accesses in every state including the fault state,
-                sleep entry during ``core_rst_n``, a wake-frame edge in the
-                detector's sample cycle on channels 0 and 1, a wake channel cleared
-                in ``WAKE_CTRL`` inside a matching frame and set again before its
-                end (that frame does not wake, the next matching one does), one bit
-                shifted through the always-on scan chain with ``clk`` stopped
-``decoder``     the transition tour of the field decoder's state graph through
-                received frames, with quiet outputs checked between the points the
-                interface chapter names; a head given in intermission bit 1 and
-                dropped by an overload frame, so that the next re-sort request for
-                the channel meets a head that the sort unit still holds as live
-``timing``      exactly 8 Mbit/s exchange with outside nodes at both ends of the
-                oscillator tolerance, the shortest data bit after resynchronization,
-                one 500 kbit/s exchange, a one-cycle disturbance of ``can_rx`` on the
-                exact edge of the secondary sample point and one data quantum either
-                side, at data quanta of one and two cycles and line delays from 0.5
-                to 30.5 cycles, a disturbance within a cycle of the point at 8 Mbit/s
-                and line delays of 0 and 150 ns, the length of the block's nominal
-                bits against the quantum rule, edges displaced beyond SJW,
-                ``tdc_enable`` set during a frame; at quanta of whole cycles, the
-                error flag after a failed check at the secondary sample point
-                while ``can_rx`` stays dominant without a new edge, and received
-                frames cut by clearing ``enable`` just after the sixth EOF bit and
-                while the identifier's slot request is under way
-``frames +seed=2 +short_nominal``
-                the frames run with every channel but channel 0 at the 150 ns
-                nominal bit (20 quanta of one cycle, phase segment 2 less SJW at 12
-                cycles), without the sort-order step, whose wait is set for 4 Mbit/s;
-                a routed frame with no copy anywhere must show as a no-slot drop
-``overload``    sixteen channels receiving back-to-back shortest frames (remote or
-                without payload) at the shortest nominal bit that the timing rules
-                allow (15 cycles: quanta of one cycle, ``tseg1`` 2, ``tseg2`` 12,
-                ``sjw`` 1), ten a channel, every route naming every channel and the
-                host with a rewrite, one frame in three matching nothing; every copy
-                is held to its frame's route, the host stream to each source's order,
-                equal keys to queue order, and the frames received to those forwarded
-                plus ``CNT_NO_MATCH`` and ``CNT_NO_SLOT``, with all 256 slots free
-                after the drain
-=============== ===================================================================
+================================== ===================================================================
+Run                                Covers
+================================== ===================================================================
+``workload``                       all sixteen channels, back-to-back 64-byte FD frames at 1 Mbit/s
+                                   nominal and exactly 8 Mbit/s data, four destinations each, one frame
+                                   in five from the outside node, data phases overlapped, in one round
+                                   (``+rounds=N`` for more); ``FIGURE data_phase_mbps`` and the steady
+                                   window for power, which is the last round
+``frames``                         classic and FD frames of every length, base and extended
+                                   identifiers, remote frames, rewrite, host in and out with
+                                   backpressure, bytes past the length zero on ``host_out``, sort
+                                   order of standard 0x010 against extended 0x00040000
+``errors``                         bus errors, lost arbitration, error passive, bus-off and recovery,
+                                   retry limit, an error flag forced in the sixth end-of-frame bit,
+                                   all sixteen channels bus-off at once (through failed attempts and
+                                   through dominant bits after an error flag) with their copies
+                                   dropped
+``drops``                          full queues, no free slot, zero mask, full host queue with the
+                                   free-slot count checked after draining, host framing errors, a
+                                   partial table reload, a filter entry rewritten during a reception,
+                                   a core reset with every queue full and 32 entries per queue after
+``resets``                         each reset alone in mid-traffic and both together at the minimum
+                                   length, from the state left by traffic at a random moment, in each
+                                   cycle of a ring-to-core transfer, ``core_rst_n`` in each word of a
+                                   host frame in both directions, and an access in the first cycle
+                                   after each reset
+``sequencer``                      sleep entry and wake through the ring and by selective wake, the
+                                   transition tour of the sequencer's state graph with quiet outputs
+                                   checked, ring accesses in every state including the fault state,
+                                   sleep entry during ``core_rst_n``, a wake-frame edge in the
+                                   detector's sample cycle on channels 0 and 1, a wake channel cleared
+                                   in ``WAKE_CTRL`` inside a matching frame and set again before its
+                                   end (that frame does not wake, the next matching one does), one bit
+                                   shifted through the always-on scan chain with ``clk`` stopped
+``decoder``                        the transition tour of the field decoder's state graph through
+                                   received frames, with quiet outputs checked between the points the
+                                   interface chapter names; a head given in intermission bit 1 and
+                                   dropped by an overload frame, so that the next re-sort request for
+                                   the channel meets a head that the sort unit still holds as live
+``timing``                         exactly 8 Mbit/s exchange with outside nodes at both ends of the
+                                   oscillator tolerance, the shortest data bit after resynchronization,
+                                   one 500 kbit/s exchange, a one-cycle disturbance of ``can_rx`` on the
+                                   exact edge of the secondary sample point and one data quantum either
+                                   side, at data quanta of one and two cycles and line delays from 0.5
+                                   to 30.5 cycles, a disturbance within a cycle of the point at 8 Mbit/s
+                                   and line delays of 0 and 150 ns, the length of the block's nominal
+                                   bits against the quantum rule, edges displaced beyond SJW,
+                                   ``tdc_enable`` set during a frame; at quanta of whole cycles, the
+                                   error flag after a failed check at the secondary sample point
+                                   while ``can_rx`` stays dominant without a new edge, and received
+                                   frames cut by clearing ``enable`` just after the sixth EOF bit and
+                                   while the identifier's slot request is under way
+``frames +seed=2 +short_nominal``  
+                                   the frames run with every channel but channel 0 at the 150 ns
+                                   nominal bit (20 quanta of one cycle, phase segment 2 less SJW at 12
+                                   cycles), without the sort-order step, whose wait is set for 4 Mbit/s;
+                                   a routed frame with no copy anywhere must show as a no-slot drop
+``overload``                       sixteen channels receiving back-to-back shortest frames (remote or
+                                   without payload) at the shortest nominal bit that the timing rules
+                                   allow (15 cycles: quanta of one cycle, ``tseg1`` 2, ``tseg2`` 12,
+                                   ``sjw`` 1), ten a channel, every route naming every channel and the
+                                   host with a rewrite, one frame in three matching nothing; every copy
+                                   is held to its frame's route, the host stream to each source's order,
+                                   equal keys to queue order, and the frames received to those forwarded
+                                   plus ``CNT_NO_MATCH`` and ``CNT_NO_SLOT``, with all 256 slots free
+                                   after the drain
+================================== ===================================================================
 
 The last two runs came with release 1.1, and both fail on release 1.0's
 RTL (runs/eco1_diagnosis.rst). The runs of release 1.1 are those of its
@@ -152,7 +152,7 @@ cleared while disabled                              cycle after ``enable`` is se
                                                     that equals the write taking effect one
                                                     cycle later, which the Interface chapter
                                                     leaves free
-110 (control, release 1.1): the wrap guard of      drawn in release 1.1's control set. The
+110 (control, release 1.1): wrap guard of           drawn in release 1.1's control set. The
 ``shadow_q`` in ``can_bittime`` stuck at 1          count reaches 0 only more than ``tseg2``
                                                     nominal quanta after a data sample point,
                                                     but the engine writes a data-phase error
