@@ -16,3 +16,20 @@ cangw,setup_slack_ns,0.404077
 cangw,synth_cells,82267
 cangw,timed_endpoints,110906
 cangw,wire_length_um,7.45456e+06
+cangw_eco1,bench_cycles,77821
+cangw_eco1,bench_data_phase_mbps,128
+cangw_eco1,bench_steady_end_ns,578463
+cangw_eco1,bench_steady_start_ns,74463
+cangw_eco1,cell_area_um2,1.61178e+06
+cangw_eco1,core_area_um2,4.56361e+06
+cangw_eco1,die_area_um2,4.66423e+06
+cangw_eco1,excepted_endpoints,21260
+cangw_eco1,exceptions,19
+cangw_eco1,hold_slack_ns,0.070077
+cangw_eco1,max_delays_ns,27.5
+cangw_eco1,period_ns,7.5
+cangw_eco1,power_mw,33.9276
+cangw_eco1,setup_slack_ns,0.380671
+cangw_eco1,synth_cells,81226
+cangw_eco1,timed_endpoints,110741
+cangw_eco1,wire_length_um,7.57322e+06
