@@ -6,8 +6,8 @@ sign-off extracted and timed, on the final layout of release 1.0. The
 sign-off run is the release sign-off of e775f49, whose final DEF is the
 one used here (SHA-256 b42e7daa...). The old views are those that
 ``make handoff`` built at e775f49. The new ones were built by ``make
-handoff`` at fe3aaa9 from the same final layout, and every slack below
-was timed by ``make check-handoff`` at aba77b5 in ``func`` mode, in one
+handoff`` at da29a3b from the same final layout, and every slack below
+was timed by ``make check-handoff`` at d1d64ee in ``func`` mode, in one
 session for each SPEF, on the final database with the committed SDC.
 
 Cause
@@ -65,10 +65,10 @@ resistance the sum of all resistors. Slack is worst ``func`` slack in ns.
 Corner  SPEF             C (pF)      R (kohm)    Setup    Hold
 ======= ================ =========== =========== ======== ========
 slow    old, e775f49     1,413.974   5,428.242   0.4640   0.3565
-slow    new, fe3aaa9     1,405.506   19,681.591  0.4040   0.3473
+slow    new, da29a3b     1,405.506   19,681.591  0.4040   0.3473
 slow    sign-off's       1,405.506   19,681.591  0.4040   0.3473
 fast    old, e775f49     1,133.727   4,352.374   2.4658   0.1131
-fast    new, fe3aaa9     1,104.326   19,681.591  2.4224   0.1095
+fast    new, da29a3b     1,104.326   19,681.591  2.4224   0.1095
 fast    sign-off's       1,104.326   19,681.591  2.4224   0.1095
 ======= ================ =========== =========== ======== ========
 
@@ -105,3 +105,23 @@ parasitics moved. The new SDCs and timing models passed the read-back,
 but they were not compared with the old ones. The views were built on a
 copy of the release's final layout with ``make -o final``, not from a
 clean checkout.
+
+Release 1.1
+-----------
+
+``make eco1-handoff`` built the views of release 1.1 from the ECO's final
+layout of the clean ``make signoff`` of 935b32b, and ``make
+check-handoff`` held them to that run's sign-off of the ECO::
+
+   handoff: slow hand-off  102130 nets  C  1434.135  R 19915.273  setup   0.3807  hold   0.3473
+   handoff: slow sign-off  102130 nets  C  1434.135  R 19915.273  setup   0.3807  hold   0.3473
+   handoff: slow the sign-off run's own timing: setup   0.3807  hold   0.3484
+   handoff: fast hand-off  102130 nets  C  1126.820  R 19915.273  setup   2.4189  hold   0.0705
+   handoff: fast sign-off  102130 nets  C  1126.820  R 19915.273  setup   2.4189  hold   0.0705
+   handoff: fast the sign-off run's own timing: setup   2.4190  hold   0.0701
+   handoff views: PASS
+
+Both corners agree with the sign-off's parasitics in net count, total
+capacitance and resistance, and in the worst ``func`` setup and hold slack
+timed with them. The timer of the check reads hold up to 1.1 ps apart
+from the sign-off's own timing on the same parasitics.
