@@ -26,6 +26,6 @@ busoff_test,e1ebfcd,testbench,,,,,,,,bus-off by dominant bits fails (249 free sl
 gating_exact_enables,149a1ad,sign-off (slack and clocks),0.168,0.000,0.098,0,,73758,4664233,first clock gating with exact enables: 287 gates; the testbench took twice as long; see clock_gating.rst
 gating_register_enables,c92c7ad,sign-off,0.404,0.000,0.111,0,0,82267,4664233,enables from registers: 167 gates and 88.6% of registers gated; 34.0 mW; mutants 25 of 30 before the new checks; see clock_gating.rst
 release_1_0,e775f49,sign-off,0.404,0.000,0.111,0,0,82267,4664233,SIGNOFF PASS in make signoff of 700bab4 and in the release run; mutants 26 of 30; coverage 97.1% lines; see release_1_0.rst
-eco1_stage,a0ade7c,sign-off (slack electrical routing drc),0.404,0.000,0.111,,0,,4664233,ECO stage on development edits: 30 cells replaced and 4 gates added; no cell of release 1.0 moved; see eco1_stage.rst
+eco1_stage,7a61226,sign-off (slack electrical routing drc),0.404,0.000,0.111,,0,,4664233,ECO stage on development edits: 30 cells replaced and 4 gates added; no cell of release 1.0 moved; see eco1_stage.rst
 eco1_first_edits,90a146a,sign-off (frozen slack electrical),-0.156,-0.297,,,,81241,4664233,first ECO layout of the fix: new cells kept synthesis's sizes and the routed repair could not mend them; 6 endpoints missed setup; see eco1_record.rst
 eco1_repaired,935b32b,sign-off (frozen slack electrical),0.381,0.000,0.070,,,81241,4664233,new logic repaired on placed wires with released cells held; 1527 cells added and 882 removed and none moved; see eco1_record.rst
