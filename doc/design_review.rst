@@ -194,7 +194,9 @@ part in it, given the requirements, the specification and the fix, worked
 concrete cases through it, partly by simulation with a scratch overload run
 and partly cycle by cycle from the RTL. The first row is the fault that the
 fix mends. Runs are those of the testbench of release 1.1 (the patch in
-eco/).
+eco/). The fixes of E1 and E5 came after the review and were not reviewed
+again; the reviewer's scratch overload run with table writes was repeated
+on them and balanced its counters.
 
 .. list-table::
    :header-rows: 1
