@@ -1,0 +1,51 @@
+The kit's extra DRC rules
+=========================
+
+``make drc-full`` runs the sign-off's ``drc`` check with the kit's extra
+rules on. It used to call the sign-off command without a thread count, so
+the extra deck ran whole on one core and had not ended after 2 h 38 min
+on release 1.0's layout. It now passes the flow's thread count (six), with
+which the sign-off command cuts the extra deck into six parts that run side
+by side, four at a time on a die of this size, beside the main rules' own
+runs. ``make eco1-drc-full`` does the same on the ECO's final layout.
+
+Runs
+----
+
+Both runs shared the machine with the ECO's development runs and the
+sign-off runs of this session.
+
+Release 1.0's final layout (build of this session, whose final DEF is
+release 1.0's byte for byte) was started at 07:34 as a first measure, and
+stopped at 09:05 to free its cores once the ECO's layout existed.
+
+Release 1.1's final layout (the ECO's layout of this session, whose final
+DEF equals the one of the clean ``make signoff`` of 935b32b byte for byte)
+was started at 09:03.
+
+==================================== ===================== =====================
+Part of the deck                     Release 1.0 layout    Release 1.1 layout
+==================================== ===================== =====================
+main rules, wells                    32 min, 0 markers     25 min, 0 markers
+main rules, front end (tiled)        33 min, 0 markers     27 min, 0 markers
+main rules, back end (tiled)         40 min, 0 markers     34 min, 0 markers
+extra, LU.a                          20 min, 0 markers     17 min, 0 markers
+extra, LU.d                          22 min, 0 markers     19 min, 0 markers
+extra, LU.d1                         58 min, 0 markers     54 min, 0 markers
+extra, metal, via and slot rules     43 min, 0 markers     37 min, 0 markers
+extra, LU.c and LU.c1                no end in 91 min      RUNNING
+extra, the remaining rules           no end in 91 min      RUNNING
+==================================== ===================== =====================
+
+Times are from the start of the run to the part's report. A part that
+started when a lane freed ran for less than its row says.
+
+Result
+------
+
+RESULT
+
+The sign-off help gives over an hour with the extra rules for a die of
+3 x 3 mm. This die is 2.64 x 1.77 mm, so the run time alone does not show a
+fault of the command, and the row ``drc-full`` in signoff/pending carries
+no 'tool:' reason.
