@@ -186,7 +186,12 @@ are not yet covered:
   frame that matches nothing in either ``CNT_NO_MATCH`` or ``CNT_NO_SLOT``,
   because a frame can be dropped for lack of time before its search ends.
 * The overload run's outside nodes win every arbitration, so the block
-  sends only after the load, and ten frames a channel are used.
+  sends only after the load, and ten frames a channel are used. The
+  sixteen nodes start their frames together, but the frames' stuff bits
+  differ, so they end close to one another and not exactly in the same
+  bit, as the worst case of the Specification (Frame ends under load) has
+  them. That case at 1 Mbit/s, where the last records can miss, is not
+  run.
 * No latency from the sixth end-of-frame bit to a queued copy is
   specified. The short-bit frames run allows 12 us, and the overload run's
   key-order check 10 us.

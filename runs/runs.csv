@@ -29,3 +29,4 @@ release_1_0,e775f49,sign-off,0.404,0.000,0.111,0,0,82267,4664233,SIGNOFF PASS in
 eco1_stage,7a61226,sign-off (slack electrical routing drc),0.404,0.000,0.111,,0,,4664233,ECO stage on development edits: 30 cells replaced and 4 gates added; no cell of release 1.0 moved; see eco1_stage.rst
 eco1_first_edits,90a146a,sign-off (frozen slack electrical),-0.156,-0.297,,,,81241,4664233,first ECO layout of the fix: new cells kept synthesis's sizes and the routed repair could not mend them; 6 endpoints missed setup; see eco1_record.rst
 eco1_repaired,935b32b,sign-off (frozen slack electrical),0.381,0.000,0.070,,,81241,4664233,new logic repaired on placed wires with released cells held; 1527 cells added and 882 removed and none moved; see eco1_record.rst
+release_1_1,35e8e97,sign-off,0.381,0.000,0.070,0,0,81226,4664233,SIGNOFF PASS in make signoff of 935b32b (both levels) and in the release run of cangw_eco1 (32 checks); mutants 26 of 30 and 18 of 20; coverage 97.3% lines; see release_1_1.rst
