@@ -845,49 +845,50 @@ simulation that starts with reset applied. Enables are at most about 30
 cells of logic in the synthesized netlist, and about ten of those are the
 reset term.
 
-================ ===== ==========================================================
-Unit             Gates Gate opens on
-================ ===== ==========================================================
-``can_engine``   14    each context (8): its turn in stage 1, 2 or 3 (the one-hot
-                       ``turn_q``), or a slot, read or head response addressed
-                       to it; each request payload (6): that request pending in
-                       any context
-``can_bittime``  2     bit timing and sample queue: a quantum end (the
-                       prescaler's ``last_q``), a receive edge, an engine write
-                       or a waiting sample, and once more to clear a disabled
-                       channel; secondary sample point: its state active, or
-                       delay compensation on in phase segment 2
-``can_slots``    17    each row of sixteen counts: a release to one of its
-                       slots, any host release or a count load; free count: the
-                       search's last group
-``can_sort``     12    queue state for each half of the channels and heads for
-                       each four channels: a write, result or scan end there or
-                       the walker; scan, best, late, head output, walker and
-                       ``head_live_q``: their requests or busy flags
-``can_store``    14    bank commands: any request; write data for each half of
-                       the banks: a write request there; read data of each bank:
-                       the stage-2 read valid of that bank; responses: their
-                       pipeline valid
-``can_copy``     15    route register: the cycle after a route read; record,
-                       counts, channel, host queue pointer and each host queue
-                       entry: the copy state or a push or pop
-``can_filter``   5     read data: the stage after a read; search key: grant;
-                       result indices: the last compare of a search; found
-                       index; cancels: a table access or a pending cancel
-``can_host_in``  2     header and data: the stream ready; slot: the slot wait
-``can_host_out`` 2     head: a head taken; output word: a head or a payload
-                       response
-``can_regs``     28    each configuration register (26): a write to it, from a
-                       decode registered with the request; table data and
-                       command: a write or a table access; counters: a counted
-                       event or a write
-``aon_regs``     6     each configuration register and the response: a write or
-                       an access
-``aon_ring_node`` 4    packet fields: a captured byte; access; response buffer:
-                       not forwarding
-``aon_wake``     2     frame decoder of each channel: its sample point, or once
-                       to clear
-================ ===== ==========================================================
+================== ===== ==========================================================
+Unit               Gates Gate opens on
+================== ===== ==========================================================
+``can_engine``     14    each context (8): its turn in stage 1, 2 or 3 (the one-hot
+                         ``turn_q``), or a slot, read or head response addressed
+                         to it; each request payload (6): that request pending in
+                         any context
+``can_bittime``    2     bit timing and sample queue: a quantum end (the
+                         prescaler's ``last_q``), a receive edge, an engine write
+                         or a waiting sample, and once more to clear a disabled
+                         channel; secondary sample point: its state active, or
+                         delay compensation on in phase segment 2
+``can_slots``      17    each row of sixteen counts: a release to one of its
+                         slots, any host release or a count load; free count: the
+                         search's last group
+``can_sort``       12    queue state for each half of the channels and heads for
+                         each four channels: a write, result or scan end there or
+                         the walker; scan, best, late, head output, walker and
+                         ``head_live_q``: their requests or busy flags
+``can_store``      14    bank commands: any request; write data for each half of
+                         the banks: a write request there; read data of each bank:
+                         the stage-2 read valid of that bank; responses: their
+                         pipeline valid
+``can_copy``       15    route register: the cycle after a route read; record,
+                         counts, channel, host queue pointer and each host queue
+                         entry: the copy state or a push or pop
+``can_filter``     5     read data: the stage after a read; search key: grant;
+                         result indices: the last compare of a search; found
+                         index; cancels: a table access or a pending cancel
+                         (release 1.1 has no pending cancels, and 4 gates)
+``can_host_in``    2     header and data: the stream ready; slot: the slot wait
+``can_host_out``   2     head: a head taken; output word: a head or a payload
+                         response
+``can_regs``       28    each configuration register (26): a write to it, from a
+                         decode registered with the request; table data and
+                         command: a write or a table access; counters: a counted
+                         event or a write
+``aon_regs``       6     each configuration register and the response: a write or
+                         an access
+``aon_ring_node``  4     packet fields: a captured byte; access; response buffer:
+                         not forwarding
+``aon_wake``       2     frame decoder of each channel: its sample point, or once
+                         to clear
+================== ===== ==========================================================
 
 The groups left on the free clock, with the reason for each, are listed in
 ``scripts/free_clock_registers.txt``. They are the pipeline stages that move
