@@ -217,9 +217,9 @@ on them and balanced its counters.
      - A done record waits for its search grant, a source's next search
        waits while its record is in the done port, and a frame not taken
        by the next start of frame is dropped and counted in
-       ``CNT_NO_SLOT`` (runs/eco1_fixes.rst).
+       ``CNT_NO_SLOT`` (run record, Release 1.1: the fixes weighed).
      - ``+test=overload``, ``+test=frames +seed=2 +short_nominal``; both
-       fail on release 1.0 (runs/eco1_diagnosis.rst)
+       fail on release 1.0 (run record, Release 1.1: the failing case on release 1.0 and its diagnosis)
    * - E1
      - A frame dropped at the next start of frame, whose search ran
        later, left a stored hit; a table write to that entry marked it

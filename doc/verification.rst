@@ -94,7 +94,8 @@ Run                                Covers
 ================================== ===================================================================
 
 The last two runs came with release 1.1, and both fail on release 1.0's
-RTL (runs/eco1_diagnosis.rst). The runs of release 1.1 are those of its
+RTL (run record, Release 1.1: the failing case on release 1.0 and its
+diagnosis). The runs of release 1.1 are those of its
 design description in eco/, which lists the testbench of the patched copy.
 Every run passes on the RTL of release 1.1. A run that failed would be
 listed in signoff/pending with its symptom.
