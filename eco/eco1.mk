@@ -155,3 +155,9 @@ eco1-drc-full: eco1
 eco1-handoff: eco1
 	$(MAKE) --no-print-directory -f Makefile -o final FLOW_BUILD=$(ECO1_BUILD) SIGNOFF_CONFIG=$(ECO1_SIGNOFF_CONFIG) \
 	  SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) handoff check-handoff
+
+# the ECO's changes drawn over release 1.0's layout
+.PHONY: eco1-picture
+eco1-picture: eco1
+	mkdir -p runs
+	$(PICTURE) --def $(ECO1_STAGES)/6_final.def --start $(FINAL_DEF) --changes runs/eco1_changes.png

@@ -42,6 +42,8 @@ def parse_arguments():
     parser.add_argument("--units", help="picture of the cells by unit")
     parser.add_argument("--routed", help="picture of the signal routing")
     parser.add_argument("--pixels", type=int, default=800)
+    parser.add_argument("--start", help="an earlier DEF of the same block, for --changes")
+    parser.add_argument("--changes", help="picture of the cells added and removed since --start")
     return parser.parse_args()
 
 
@@ -267,6 +269,41 @@ def routed_picture(args, die, components, regions, sizes):
     render(layout, top, view, die, args.pixels, 0.16 * (die[2] - die[0]), args.routed, oversampling=3)
 
 
+def changes_picture(args, die, components, regions, sizes):
+    start = read_def(args.start)[1]
+    logic = {name: place for name, place in components.items() if not PHYSICAL_MASTER.search(place[0])}
+    before = {name: place for name, place in start.items() if not PHYSICAL_MASTER.search(place[0])}
+    kept = [name for name in logic if name in before]
+    added = [name for name in logic if name not in before]
+    removed = [name for name in before if name not in logic]
+    moved = [name for name in kept if logic[name][1:3] != before[name][1:3]]
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("picture")
+    view = lay.LayoutView()
+    view.show_layout(layout, False)
+
+    draw_common(layout, top, view, die, components, sizes)
+    groups = [("unchanged", kept, logic, "#4a4a4a"), ("removed", removed, before, "#ff3b3b"),
+              ("added", added, logic, "#ffd21f"), ("moved", moved, logic, "#3bd1ff")]
+    for label, names, places, colour in groups:
+        layer = layout.layer(db.LayerInfo(label))
+        for name in names:
+            master, x, y, orient = places[name]
+            top.shapes(layer).insert(cell_box(sizes, master, x, y, orient).enlarged(2.0, 2.0) if label != "unchanged"
+                                     else cell_box(sizes, master, x, y, orient))
+        add_layer(view, layout, layer, colour)
+    draw_strip(layout, top, view, regions)
+
+    pixel = (die[2] - die[0]) * 1.2 / args.pixels
+    entries = [(f"{label} {len(names)}", colour) for label, names, _, colour in groups]
+    entries.append(("SRAM macro", "#3a3a3a"))
+    legend(layout, top, view, entries, (die[2] + 0.03 * (die[2] - die[0]), die[3] - 12 * pixel), pixel)
+    render(layout, top, view, die, args.pixels, 0.22 * (die[2] - die[0]), args.changes)
+    for label, names, _, _ in groups:
+        print(f"picture: {label:10s} {len(names):6d} cells")
+
+
 def main():
     args = parse_arguments()
     sizes = read_macro_sizes(args.lef)
@@ -275,6 +312,8 @@ def main():
         units_picture(args, die, components, regions, nets, sizes)
     if args.routed:
         routed_picture(args, die, components, regions, sizes)
+    if args.changes:
+        changes_picture(args, die, components, regions, sizes)
 
 
 main()

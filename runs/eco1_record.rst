@@ -68,6 +68,17 @@ cells. That resized 169 new cells, inserted about 320 buffers and removed 46
 of synthesis's buffers, and the routed repair then added 108 more. No
 released cell was moved or resized.
 
+.. image:: eco1_changes.png
+   :alt: release 1.1's cells over release 1.0's layout, added and removed ones marked
+
+The cells of release 1.1 over release 1.0's layout (``make eco1-picture``,
+from the clean build's final DEF, which equals this session's): the 882
+removed cells in red at their old places, the 1,527 added ones in yellow,
+drawn a little larger than they are. The clusters are the engines'
+request ports and context logic in the central column, the filter's
+pending cancels in the west band, and the walker of ``can_sort`` in the
+south-east. The scattered cells are repair buffers on released nets.
+
 Results
 -------
 
