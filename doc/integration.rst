@@ -308,7 +308,5 @@ What was not checked
 * The four-state sleep and wake simulation makes the switched domain's
   state cells and SRAM outputs unknown while it is off, not its
   combinational cells, and uses one fixed pair of load-switch delays.
-* The kit's extra DRC rules have no result on the final layout: they ran
-  for 2 h 38 min on one core without ending. The main rules and LVS pass.
 * No silicon exists. Every figure comes from the runs recorded in the
   repository.

@@ -33,8 +33,8 @@ extra, LU.a                          20 min, 0 markers     17 min, 0 markers
 extra, LU.d                          22 min, 0 markers     19 min, 0 markers
 extra, LU.d1                         58 min, 0 markers     54 min, 0 markers
 extra, metal, via and slot rules     43 min, 0 markers     37 min, 0 markers
-extra, LU.c and LU.c1                no end in 91 min      RUNNING
-extra, the remaining rules           no end in 91 min      RUNNING
+extra, LU.c and LU.c1                no end in 91 min      206 min, 0 markers
+extra, the remaining rules           no end in 91 min      135 min, 0 markers
 ==================================== ===================== =====================
 
 Times are from the start of the run to the part's report. A part that
@@ -43,9 +43,15 @@ started when a lane freed ran for less than its row says.
 Result
 ------
 
-RESULT
+The whole deck ended on release 1.1's final layout with no marker. The
+sign-off's report of ``make eco1-drc-full``::
 
-The sign-off help gives over an hour with the extra rules for a die of
-3 x 3 mm. This die is 2.64 x 1.77 mm, so the run time alone does not show a
-fault of the command, and the row ``drc-full`` in signoff/pending carries
-no 'tool:' reason.
+   PASS  drc          3 of 3 items passed, 12687 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The target took 3 h 32 min in all. The latch-up rules LU.c and LU.c1 are
+the longest part, 3 h 26 min, so the run time is theirs. On release 1.0's
+layout the same parts that ended found no marker either.
+
+The row ``drc-full`` is no longer in signoff/pending.

@@ -35,7 +35,7 @@ The lock is not applicable in the first run because the clean checkout
 stood where the shared lock was not reachable; the release run compared it.
 ``record`` is not applicable in a run that writes runs/signoff.csv. The
 kit's extra DRC rules are not part of either run (a release of over 10,000
-cells leaves them out); runs/drc_full.rst gives their runs.
+cells leaves them out); runs/drc_full.rst gives their run.
 
 Excerpts of the ECO's sign-off report of 935b32b::
 
@@ -86,6 +86,7 @@ ECO sign-off's parasitics (runs/handoff_spef.rst).
 Open
 ----
 
-Two rows stand in signoff/pending: ``drc-full`` (the kit's extra rules on
-release 1.1's layout, runs/drc_full.rst) and ``bench-time`` (37.6 s for
-the ten runs against the 30 s budget).
+One row stands in signoff/pending: ``bench-time`` (37.6 s for the ten runs
+against the 30 s budget). The kit's extra DRC rules ran on release 1.1's
+final layout with no marker (runs/drc_full.rst), so the row ``drc-full``
+was taken off.
