@@ -30,3 +30,8 @@ eco1_stage,7a61226,sign-off (slack electrical routing drc),0.404,0.000,0.111,,0,
 eco1_first_edits,90a146a,sign-off (frozen slack electrical),-0.156,-0.297,,,,81241,4664233,first ECO layout of the fix: new cells kept synthesis's sizes and the routed repair could not mend them; 6 endpoints missed setup; see eco1_record.rst
 eco1_repaired,935b32b,sign-off (frozen slack electrical),0.381,0.000,0.070,,,81241,4664233,new logic repaired on placed wires with released cells held; 1527 cells added and 882 removed and none moved; see eco1_record.rst
 release_1_1,35e8e97,sign-off,0.381,0.000,0.070,0,0,81226,4664233,SIGNOFF PASS in make signoff of 935b32b (both levels) and in the release run of cangw_eco1 (32 checks); mutants 26 of 30 and 18 of 20; coverage 97.3% lines; see release_1_1.rst
+bench_1_1_on_rtl_1_0,b3d7af6,testbench,,,,,,,,release 1.1's overload and short-bit frames runs on release 1.0's RTL: both fail (copies by another frame's route and uncounted drops); see eco1_diagnosis.rst
+drc_full_1_0,9b96242,DRC extra rules (six threads),,,,,0,,4664233,release 1.0's layout: main rules and four of six extra parts clean; LU.c and the remaining rules stopped unfinished after 91 min to free cores; see drc_full.rst
+drc_full_1_1,935b32b,DRC extra rules (six threads),,,,,0,,4664233,release 1.1's layout: PASS with no marker in 3 h 32 min (LU.c and LU.c1 3 h 26 min); see drc_full.rst
+handoff_spef_1_0,d1d64ee,hand-off views,0.404,,0.110,,,,4664233,SPEF corners extracted as sign-off does; equal to its parasitics; old 1.11/0.89 views read setup 60 ps better; see handoff_spef.rst
+handoff_spef_1_1,35e8e97,hand-off views,0.381,,0.071,,,,4664233,make eco1-handoff and check-handoff PASS; both SPEF corners equal to the ECO sign-off's parasitics; see handoff_spef.rst
