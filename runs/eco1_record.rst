@@ -129,10 +129,19 @@ scan shift through all nine chains, four-state reset, sleep and wake on
 channels 0 and 1, insertion delay, domains, TopMetal2 spacing, antenna
 diodes and taps. The worst hold slack fell from 0.111 to 0.070 ns at the fast
 corner, on a path from a write-data register of the frame store to its
-macro (``u_store.u_bank6``), not through the new logic. Its cause was not
-traced; 4,564 nets were rerouted, more than the 2,170 whose pins changed,
-because the router also takes up the wiring around them.
+macro (``u_store.u_bank6``, pin ``A_DIN[62]``), not through the new logic.
+The edit step's capacitance repair put a buffer (``max_cap39015``,
+``sg13g2_buf_2``) on a released net of 1.47 mm (``net13745``) that the
+released ``rebuffer13748`` (``sg13g2_buf_1``) had driven alone, judged on
+placement estimates. The stronger driver brings the data about 40 ps
+earlier. The two final DEFs agree on every other wire length and clock
+buffer of that path. Of the 405 buffers that the ECO's repairs added, 165
+sit on nets that no new cell touches (97 hold buffers, 42 fanout, 21
+setup, 4 slew and this one), because the repairs hold the released cells
+but not their nets. 4,564 nets were rerouted, more
+than the 2,170 whose pins changed, because the router also takes up the
+wiring around them.
 
-Not checked here: the kit's extra DRC rules (row ``drc-full``), and
-whether the ECO cells' placement is the best for timing beyond the
+Not checked in this run: the kit's extra DRC rules, which ran later on
+the same layout (runs/drc_full.rst), and whether the ECO cells' placement is the best for timing beyond the
 setup and hold that sign-off measures.
