@@ -18,5 +18,10 @@ SIMULATOR_VERSION = poppy --version
 # models run without their timing
 SIMULATE = poppy sim -nospecify --threads 2 --build-threads 2 --top
 
+# the same on RTL, with registers starting at 0: the reset synchronizers have
+# no asynchronous reset, so the internal resets are unknown for two clk edges,
+# and an assertion that they disable would fail on unknown values there
+SIMULATE_RTL = poppy sim -nospecify --x-initial 0 --threads 2 --build-threads 2 --top
+
 # repair of the routed layout on its extracted wires, after detailed routing
 export POST_DETAIL_ROUTE_TCL = $(abspath tools/routed_repair.tcl)
