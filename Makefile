@@ -23,7 +23,7 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # what every landing must pass
-ci: function sort-latency place check-placed equivalence-placed early
+ci: function sort-latency eco1-worst-case place check-placed equivalence-placed early
 
 # release 1.1
 include eco/eco1.mk

@@ -237,8 +237,17 @@ A nominal bit of 225 cycles or more (590 kbit/s or less) forwards every
 frame in the worst case. With routes of four destinations and no host
 frame in the way, a record takes 15 cycles and the last one leaves its
 context after 14 x 15 + 256 + 25 = 491 cycles, within the 533 of
-1 Mbit/s. Every dropped frame is counted. The testbench's overload run
-plays the worst case at the shortest nominal bit.
+1 Mbit/s. Every dropped frame is counted.
+
+Only a start of frame by another node ends a waiting record. The channel
+does not start a transmission of its own while the record waits, because
+its re-sort is asked only after the record has been taken, so a record
+that no received frame follows is always forwarded.
+
+The overload run of the testbench loads every channel at the shortest
+nominal bit, and the worst-case run plays this case exactly at the
+shortest bit, at 1 Mbit/s and at 225 cycles (Verification, Worst case of
+frame ends).
 
 Figures from synthesis
 ^^^^^^^^^^^^^^^^^^^^^^

@@ -100,6 +100,53 @@ design description in eco/, which lists the testbench of the patched copy.
 Every run passes on the RTL of release 1.1. A run that failed would be
 listed in signoff/pending with its symptom.
 
+Worst case of frame ends
+------------------------
+
+``make eco1-worst-case`` (in continuous integration and in ``make
+signoff``) runs the top testbench's ``worst`` run on release 1.1's RTL
+in the four-state simulator, with registers starting at 0. The run is a
+patch of its own over the ECO's sources (eco/), because its three runs
+take about 30 s and would take the sign-off's testbench runs over their
+time budget. It plays the worst case of the Specification (Frame ends
+under load) at a nominal bit of ``+worst_bit`` cycles, with one-cycle
+quanta, ``sjw`` 1 and ``tseg2`` at a fifth of the bit, but at least 12.
+Sixteen outside nodes send the same three shortest frames back to back,
+so that all sixteen end in the same bit and each next start of frame
+comes four nominal bits after the sixth end-of-frame bit. The first two
+rounds are routed to every other channel and the host with a rewrite
+that names source and round, and the third goes to the host alone, so
+that no queue holds more than 31 entries. A host frame routed to all
+sixteen channels is taken four cycles after the nodes' sample point in
+the second round's sixth end-of-frame bit (``+worst_lead``), which gave
+the most drops and the longest wait at 1 Mbit/s among leads from -10 to
+100 cycles ahead of either round. The outside nodes win every
+arbitration, and the buses drain afterwards.
+
+Every copy is held to its frame's route and to its source's order, and
+the host frame's copy must reach every channel. Each frame must reach all its
+destinations or none, the frames with none must equal the rise of
+``CNT_NO_SLOT``, ``CNT_NO_MATCH``, ``CNT_QUEUE_FULL`` and ``CNT_HOST_FULL``
+must not rise, and every slot must be free after the drain. At 225
+cycles or more no frame may be dropped, and at 1 Mbit/s no more than 10
+of a round, as the Specification's table allows.
+
+=========== ========= ========== ============= ================================
+Nominal bit Received  Forwarded  Dropped whole Last host copy after the sixth
+                                 (by round)    EOF bit (by round), cycles
+=========== ========= ========== ============= ================================
+15 cycles   48        24         12, 12, 0     137, 143, 695
+133 cycles  48        42         1, 5, 0       577, 589, 140
+225 cycles  48        48         0, 0, 0       629, 845, 140
+=========== ========= ========== ============= ================================
+
+On release 1.0's RTL (``make eco1-worst-case ECO1_WORST_RTL=rtl``) the
+run fails at 15 cycles with copies sent under another frame's route,
+every host-frame copy lost and 41 slots never freed. At 133 and 225
+cycles release 1.0 forwards every frame, some of them after the next
+start of frame, and passes. The run record (Worst case of frame ends)
+gives the failing lines.
+
 Re-sort testbench
 -----------------
 
@@ -187,12 +234,25 @@ are not yet covered:
   frame that matches nothing in either ``CNT_NO_MATCH`` or ``CNT_NO_SLOT``,
   because a frame can be dropped for lack of time before its search ends.
 * The overload run's outside nodes win every arbitration, so the block
-  sends only after the load, and ten frames a channel are used. The
-  sixteen nodes start their frames together, but the frames' stuff bits
-  differ, so they end close to one another and not exactly in the same
-  bit, as the worst case of the Specification (Frame ends under load) has
-  them. That case at 1 Mbit/s, where the last records can miss, is not
-  run.
+  sends only after the load, and ten frames a channel are used. Its
+  frames end close to one another but not in the same bit, which only
+  the worst-case run plays.
+* The worst-case run cannot tell a record taken late and forwarded from
+  one taken in time, so release 1.0, which forwards records after the
+  next start of frame, passes it at 133 and 225 cycles. The wait it
+  prints is the start of each host copy on the stream, which comes
+  after the record is taken; the filter's grant is not seen at the
+  ports. Its third round has no next start of frame, so that deadline
+  is not exercised there. It holds copies to each source's order, and
+  the sort-key order between sources only in the overload run. It uses
+  classic base frames without data and quanta of one cycle.
+* It is not a run of the sign-off's testbench, so the sign-off's
+  gate-level runs, mutants and coverage do not include it.
+* In four-state simulation of release 1.1's RTL, the engines' assertion
+  on a head loaded over a waiting done record fails at the first ``clk``
+  edge, because the internal resets are unknown until the reset
+  synchronizers have been clocked twice. The worst-case runs start every
+  register at 0 for that reason; the sign-off's runs are two-state.
 * No latency from the sixth end-of-frame bit to a queued copy is
   specified. The short-bit frames run allows 12 us, and the overload run's
   key-order check 10 us.

@@ -131,13 +131,15 @@ eco1-checks: eco1
 	done; \
 	exit $$status
 
-# the ECO's own checks, then its sign-off run with the same locked limits
+# the ECO's own checks and worst-case runs, then its sign-off run with the same
+# locked limits
 ECO1_SIGNOFF_CONFIG = signoff/cangw_eco1.toml
 ECO1_SIGNOFF_OUT = $(ECO1_BUILD)/signoff
 .PHONY: eco1-signoff
 eco1-signoff: eco1
 	@status=0; \
 	$(MAKE) --no-print-directory -f Makefile eco1-checks || status=1; \
+	$(MAKE) --no-print-directory -f Makefile eco1-worst-case || status=1; \
 	signoff run $(ECO1_SIGNOFF_CONFIG) --out $(ECO1_SIGNOFF_OUT) -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
@@ -161,3 +163,30 @@ eco1-handoff: eco1
 eco1-picture: eco1
 	mkdir -p runs
 	$(PICTURE) --def $(ECO1_STAGES)/6_final.def --start $(FINAL_DEF) --changes runs/eco1_changes.png
+
+# The specification's worst case of frame ends (Frame ends under load) at the
+# shortest nominal bit, at 1 Mbit/s and at 590 kbit/s. Its runs would take
+# the sign-off's testbench over its time budget, so the run stands in a patch
+# of its own over the ECO's sources and runs here. ECO1_WORST_RTL=rtl runs it
+# on release 1.0's RTL, where it must fail.
+ECO1_WORST = $(ECO_BUILD)/worst
+ECO1_WORST_PATCH = eco/eco1_worst.patch
+ECO1_WORST_BITS = 15 133 225
+ECO1_WORST_RTL = $(ECO1_WORST)/src/rtl
+ECO1_WORST_BENCH = $(addprefix $(ECO1_WORST)/src/,model/cangw_model_frame.sv model/cangw_model.sv \
+	tb/cangw_tb_pkg.sv tb/can_line.sv tb/host_source.sv tb/host_sink.sv tb/ring_master.sv tb/cangw_tb.sv)
+.PHONY: eco1-worst-case
+eco1-worst-case:
+	@rm -rf $(ECO1_WORST) && mkdir -p $(ECO1_WORST)/src
+	@cp -r rtl tb model $(ECO1_WORST)/src/
+	@patch -s -d $(ECO1_WORST)/src -p1 < $(ECO_PATCH) && patch -s -d $(ECO1_WORST)/src -p1 < $(ECO1_WORST_PATCH) \
+	  || { echo "worst case: the patches do not apply"; exit 1; }
+	@status=0; \
+	for bit in $(ECO1_WORST_BITS); do \
+	  log=$(ECO1_WORST)/bit$$bit.log; \
+	  timeout 600 $(SIMULATE_RTL) cangw_tb +incdir+$(ECO1_WORST)/src/tb $(patsubst rtl/%,$(ECO1_WORST_RTL)/%,$(DESIGN_RTL)) \
+	    $(ECO1_WORST_BENCH) $(NETLIST_MODELS) +test=worst +worst_bit=$$bit +period_ns=7.5 > $$log 2>&1 || status=1; \
+	  grep -E "FAIL|^worst: (bit|host)" $$log | head -12; \
+	  [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1)" = "BENCH PASS" ] || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "worst case: PASS"; else echo "worst case: FAIL"; exit 1; fi
