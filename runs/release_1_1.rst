@@ -83,6 +83,22 @@ Hand-off
 and read them back (``handoff views: PASS``), each SPEF corner equal to the
 ECO sign-off's parasitics (runs/handoff_spef.rst).
 
+Rebuild with the worst-case run
+-------------------------------
+
+After the worst-case run was added (runs/worst_case.rst), a clean
+checkout of 9129cf6 ran ``make signoff`` with six flow threads in 87 min
+42 s, with the shared lock in reach::
+
+   SIGNOFF PASS cangw: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   worst case: PASS
+   SIGNOFF PASS cangw_eco1: 32 passed; not applicable: rebuilt, levels
+
+Every own check passed on both final layouts. The ECO's final DEF equals
+that of 935b32b byte for byte, and the sign-off's slack figures are the
+same: setup +0.381 ns (``func``, ``sleep``) and +1.762 ns (``shift``) at
+the slow corner, hold +0.070 ns at the fast corner.
+
 Open
 ----
 

@@ -35,3 +35,5 @@ drc_full_1_0,9b96242,DRC extra rules (six threads),,,,,0,,4664233,release 1.0's 
 drc_full_1_1,935b32b,DRC extra rules (six threads),,,,,0,,4664233,release 1.1's layout: PASS with no marker in 3 h 32 min (LU.c and LU.c1 3 h 26 min); see drc_full.rst
 handoff_spef_1_0,d1d64ee,hand-off views,0.404,,0.110,,,,4664233,SPEF corners extracted as sign-off does; equal to its parasitics; old 1.11/0.89 views read setup 60 ps better; see handoff_spef.rst
 handoff_spef_1_1,35e8e97,hand-off views,0.381,,0.071,,,,4664233,make eco1-handoff and check-handoff PASS; both SPEF corners equal to the ECO sign-off's parasitics; see handoff_spef.rst
+worst_case_1_1,b908937,worst-case testbench run,,,,,,,,make eco1-worst-case: PASS at 15/133/225 cycles a bit (24/6/0 of 48 dropped whole and counted); fails on release 1.0 at 15 cycles; see worst_case.rst
+signoff_rebuild_1_1,9129cf6,make signoff (clean checkout),0.381,0.000,0.070,,0,101460,4664233,SIGNOFF PASS cangw (30) and cangw_eco1 (32); worst case and every own check PASS; ECO final DEF identical to 935b32b's; 87 min 42 s; see release_1_1.rst
