@@ -118,8 +118,8 @@ rounds are routed to every other channel and the host with a rewrite
 that names source and round, and the third goes to the host alone, so
 that no queue holds more than 31 entries. A host frame routed to all
 sixteen channels is taken four cycles after the nodes' sample point in
-the second round's sixth end-of-frame bit (``+worst_lead``), which gave
-the most drops and the longest wait at 1 Mbit/s among leads from -10 to
+the second round's sixth end-of-frame bit (``+worst_advance``), which gave
+the most drops and the longest wait at 1 Mbit/s among advances from -10 to
 100 cycles ahead of either round. The outside nodes win every
 arbitration, and the buses drain afterwards.
 

@@ -92,7 +92,7 @@ var
   hq : array [hq_pos_t] of desc_t;
   hq_fill : hq_fill_t;
 
--- helpers
+-- procedures
 
 -- channel 0 carries both keys and channel 1 equal keys only
 function key_of(i : source_t) : key_t;

@@ -128,7 +128,7 @@ var
   ghost : array [chan_t] of ghost_t;
   stall : 0..STALL_LIMIT;
 
--- helpers
+-- procedures
 
 function wrap(p : 0..2*DEPTH) : pos_t;
 begin
