@@ -147,6 +147,41 @@ cycles release 1.0 forwards every frame, some of them after the next
 start of frame, and passes. The run record (Worst case of frame ends)
 gives the failing lines.
 
+Release 1.2 runs the same case with ``make worst-case``, from its own
+version of the patch over release 1.2's sources, and starts every register
+unknown. Release 1.2 holds the engines' assertion on a head loaded over a
+waiting done record until the reset is known to be released (``disable
+iff (rst_n !== 1'b1)``), which leaves the synthesized netlist unchanged, so
+the run no longer needs registers to start at 0.
+
+The release 1.2 run also follows each done record of a channel inside the
+block: when its context raises it, when the engine loads it into its done
+port, and when ``can_copy`` takes it, together with each start of frame as
+the engine's last stage acts on it. A record's wait runs from the outside
+nodes' sample point in its round's sixth end-of-frame bit to ``can_copy``
+and must not exceed the Specification's longest wait of 900 cycles
+(``+worst_wait_limit``). A record that is still valid must leave its
+context no later than the channel's next start of frame, and the records
+made, passed on and taken must agree in number on every channel.
+
+=========== ============================ ===================================
+Nominal bit Longest record wait by round Least margin of a valid record to
+            (after the sixth EOF bit),   the next start of frame, cycles
+            cycles
+=========== ============================ ===================================
+15 cycles   190, 231, 626                17
+133 cycles  606, 634, 132                9
+225 cycles  621, 837, 132                121
+=========== ============================ ===================================
+
+The longest waits at 133 cycles belong to records dropped at the next
+start of frame, which ``can_copy`` still takes. On release 1.0's RTL
+(``make worst-case R12_WORST_RTL=rtl``) the run now fails at 133 cycles
+as well, with six valid records leaving their contexts 31 to 191 cycles
+after the next start of frame. At 225 cycles release 1.0 takes every
+record in time in this case, with the same waits as release 1.2, and
+passes.
+
 Re-sort testbench
 -----------------
 
@@ -309,6 +344,10 @@ are not yet covered:
   without rate switch are kept off channel 0 (1 Mbit/s) by their
   identifiers and list positions, because one of 64 bytes there takes
   600 us.
+* The record checks of release 1.2's worst-case run read the engines'
+  ``done_want_q`` and ``s3_sof`` and the done ports inside ``cangw``, so
+  they run on RTL only. The limit of 900 cycles is the Specification's
+  rounded figure, and at 225 cycles it equals the four-bit deadline.
 
 Sleep and wake on the final netlist
 -----------------------------------
