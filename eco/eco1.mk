@@ -42,9 +42,12 @@ do-eco1-synth:
 
 # Database edits from the released final netlist and the new synthesis. The
 # released netlist with the edits applied is proved equal to the patched RTL
-# before any layout work.
+# before any layout work. The sign-off's frozen except list is a copy of the
+# cells that the edits remove, and is compared with them on every call.
+ECO_FROZEN_CONFIG = signoff/cangw_eco1.toml
 eco1-edits: eco1-synth final
 	$(call eco_if_changed,$(ECO_BUILD)/edits.hash,$(FINAL_NETLIST) $(ECO_SYNTH)/cangw.v scripts/eco_cones.py tools/equivalence.sh,do-eco1-edits)
+	python3 scripts/check_frozen_except.py $(ECO_FROZEN_CONFIG) $(ECO_BUILD)/edits.json
 
 do-eco1-edits:
 	python3 scripts/eco_cones.py $(FINAL_NETLIST) $(ECO_SYNTH)/cangw.v --prefix eco1 \
@@ -143,7 +146,7 @@ eco1-signoff: eco1
 	signoff run $(ECO1_SIGNOFF_CONFIG) --out $(ECO1_SIGNOFF_OUT) -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
-# the kit's full deck on the ECO's final layout, as make drc-full on release 1.0's
+# the kit's full deck on the ECO's final layout, as make release-1.0-drc-full on release 1.0's
 ECO1_DRC_FULL_OUT = $(ECO1_BUILD)/signoff_drc_full
 .PHONY: eco1-drc-full
 eco1-drc-full: eco1
@@ -156,7 +159,7 @@ eco1-drc-full: eco1
 .PHONY: eco1-handoff
 eco1-handoff: eco1
 	$(MAKE) --no-print-directory -f Makefile -o final FLOW_BUILD=$(ECO1_BUILD) SIGNOFF_CONFIG=$(ECO1_SIGNOFF_CONFIG) \
-	  SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) handoff check-handoff
+	  SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) views check-views
 
 # the ECO's changes drawn over release 1.0's layout
 .PHONY: eco1-picture

@@ -9,11 +9,18 @@ FLOW_SDC = constraints/layout.sdc
 MODE_SDC = constraints/func.sdc constraints/sleep.sdc constraints/shift.sdc
 CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
 
+# A later release lays the design out with settings of its own on top of
+# these, and names its own scripts as further inputs of each stage.
+FLOW_CONFIG ?= flow/config.mk
+FLOW_SETTINGS ?= flow/config.mk
+PLACE_SCRIPTS ?=
+ROUTE_SCRIPTS ?=
+
 SYNTH_DIR = $(FLOW_BUILD)/synth
 STAGE_DIR = $(FLOW_BUILD)/stages
 ORFS_WORK = $(abspath $(FLOW_BUILD)/orfs)
 ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/cangw/base
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
 	WORK_HOME=$(ORFS_WORK) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(FLOW_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/cangw.v) \
 	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
@@ -42,7 +49,7 @@ define run_if_changed
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route final early equivalence-placed check-placed placed-picture
+.PHONY: synth floorplan place-stage place cts grt route final early equivalence-placed check-placed placed-picture
 .PHONY: do-synth do-floorplan do-place do-cts do-grt do-route do-final
 
 synth:
@@ -54,7 +61,7 @@ do-synth:
 	cat $(SYNTH_DIR)/results.txt
 
 floorplan: synth
-	$(call run_if_changed,$(STAGE_DIR)/floorplan.hash,$(SYNTH_DIR)/cangw.v $(CONSTRAINTS) flow/config.mk flow/floorplan.tcl flow/scan.tcl flow/domains.tcl flow/pdn.tcl flow/taps.tcl flow/tracks.tcl flow/fastroute.tcl tools/tools.mk,do-floorplan)
+	$(call run_if_changed,$(STAGE_DIR)/floorplan.hash,$(SYNTH_DIR)/cangw.v $(CONSTRAINTS) $(FLOW_SETTINGS) flow/floorplan.tcl flow/scan.tcl flow/domains.tcl flow/pdn.tcl flow/taps.tcl flow/tracks.tcl flow/fastroute.tcl tools/tools.mk,do-floorplan)
 
 do-floorplan:
 	rm -f $(ORFS_RESULTS)/1_* $(ORFS_RESULTS)/2_* && mkdir -p $(ORFS_RESULTS) $(STAGE_DIR)
@@ -63,8 +70,11 @@ do-floorplan:
 	$(ORFS) floorplan > $(STAGE_DIR)/floorplan.log 2>&1 || (grep -E "ERROR|Error" $(STAGE_DIR)/floorplan.log; false)
 	EXPORT_DB=$(ORFS_RESULTS)/2_floorplan.odb EXPORT_DEF=$(FLOORPLAN_DEF) $(LAYOUT) flow/export.tcl > /dev/null
 
-place: floorplan
-	$(call run_if_changed,$(STAGE_DIR)/place.hash,$(FLOORPLAN_DEF) $(CONSTRAINTS) flow/config.mk flow/pins.tcl flow/place.tcl flow/resize.tcl flow/scan.tcl flow/domains.tcl,do-place)
+# the stage alone, and the stage with the flow's checks on its result
+place-stage: floorplan
+	$(call run_if_changed,$(STAGE_DIR)/place.hash,$(FLOORPLAN_DEF) $(CONSTRAINTS) $(FLOW_SETTINGS) flow/pins.tcl flow/place.tcl flow/resize.tcl flow/scan.tcl flow/domains.tcl $(PLACE_SCRIPTS),do-place)
+
+place: place-stage
 	@for sdc in $(FLOW_SDC) $(MODE_SDC); do \
 	  echo "checks with $$sdc"; \
 	  CHECK_DB=$(ORFS_RESULTS)/3_place.odb CHECK_SDC=$$sdc $(LAYOUT) -threads $(FLOW_THREADS) flow/checks.tcl \
@@ -80,7 +90,7 @@ do-place:
 	  EXPORT_NETLIST_UNSCANNED=$(STAGE_DIR)/3_place_unscanned.v $(LAYOUT) flow/export.tcl > /dev/null
 
 cts: place
-	$(call run_if_changed,$(STAGE_DIR)/cts.hash,$(PLACED_DEF) $(CONSTRAINTS) flow/config.mk flow/cts.tcl flow/domains.tcl,do-cts)
+	$(call run_if_changed,$(STAGE_DIR)/cts.hash,$(PLACED_DEF) $(CONSTRAINTS) $(FLOW_SETTINGS) flow/cts.tcl flow/domains.tcl,do-cts)
 
 do-cts:
 	rm -f $(ORFS_RESULTS)/4_*
@@ -88,7 +98,7 @@ do-cts:
 	EXPORT_DB=$(ORFS_RESULTS)/4_cts.odb EXPORT_DEF=$(CTS_DEF) $(LAYOUT) flow/export.tcl > /dev/null
 
 grt: cts
-	$(call run_if_changed,$(STAGE_DIR)/grt.hash,$(CTS_DEF) $(CONSTRAINTS) flow/config.mk flow/antennas.tcl flow/domains.tcl,do-grt)
+	$(call run_if_changed,$(STAGE_DIR)/grt.hash,$(CTS_DEF) $(CONSTRAINTS) $(FLOW_SETTINGS) flow/antennas.tcl flow/domains.tcl,do-grt)
 
 do-grt:
 	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/route.guide
@@ -96,7 +106,7 @@ do-grt:
 	EXPORT_DB=$(ORFS_RESULTS)/5_1_grt.odb EXPORT_DEF=$(GRT_DEF) $(LAYOUT) flow/export.tcl > /dev/null
 
 route: grt
-	$(call run_if_changed,$(STAGE_DIR)/route.hash,$(GRT_DEF) flow/config.mk flow/antennas.tcl flow/domains.tcl flow/eco.tcl tools/routed_repair.tcl,do-route)
+	$(call run_if_changed,$(STAGE_DIR)/route.hash,$(GRT_DEF) $(FLOW_SETTINGS) flow/antennas.tcl flow/domains.tcl flow/eco.tcl tools/routed_repair.tcl $(ROUTE_SCRIPTS),do-route)
 
 do-route:
 	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.*
@@ -104,7 +114,7 @@ do-route:
 	EXPORT_DB=$(ORFS_RESULTS)/5_route.odb EXPORT_DEF=$(ROUTED_DEF) $(LAYOUT) flow/export.tcl > /dev/null
 
 final: route
-	$(call run_if_changed,$(STAGE_DIR)/final.hash,$(ROUTED_DEF) flow/config.mk flow/fill.tcl flow/domains.tcl,do-final)
+	$(call run_if_changed,$(STAGE_DIR)/final.hash,$(ROUTED_DEF) $(FLOW_SETTINGS) flow/fill.tcl flow/domains.tcl,do-final)
 
 do-final:
 	rm -f $(ORFS_RESULTS)/6_*

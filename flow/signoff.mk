@@ -11,17 +11,16 @@ NETLIST_MODELS = $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 OWN_CHECKS = check-clock-gating mutant-proofs check-scan check-reset check-sleep-wake check-insertion check-domains check-tm2 check-antenna-diodes check-taps
 
-.PHONY: signoff own-checks mutant-proofs drc-full routed-picture $(OWN_CHECKS)
+.PHONY: release-1.0-signoff own-checks mutant-proofs release-1.0-drc-full routed-picture $(OWN_CHECKS)
 
 # Each check reads the final layout as it stands and prints its verdict last.
 # The whole list runs before sign-off, and the target fails if any of them did.
-signoff: final
+release-1.0-signoff: final
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory -f flow/flow.mk $$check || { echo "$$check: FAIL"; status=1; }; \
 	done; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) --out $(SIGNOFF_OUT) -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -f Makefile eco1-signoff || status=1; \
 	exit $$status
 
 own-checks: final
@@ -152,7 +151,7 @@ check-taps:
 # run side by side, four at a time on a die of this size. It still takes hours,
 # so it stays out of the sign-off run.
 DRC_FULL_OUT = $(FLOW_BUILD)/signoff_drc_full
-drc-full: final
+release-1.0-drc-full: final
 	@mkdir -p $(FLOW_BUILD)
 	sed -e 's/^extra_rules = false/extra_rules = true/' -e 's/^design = /name = "cangw"\npatience = 4\ndesign = /' \
 	  $(SIGNOFF_CONFIG) > $(FLOW_BUILD)/cangw_drc_full.toml
