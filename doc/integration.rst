@@ -293,6 +293,146 @@ Shift runs at 25 MHz with ``scan_en`` high, through eight chains on
 ``ring_clk`` (``scan_aon_in`` to ``scan_aon_out``). ``scan_out`` is low
 whenever ``test_mode`` is low.
 
+Spare cells
+-----------
+
+Release 1.2 contains spare cells for metal-only fixes. Releases 1.0 and
+1.1 contain none. The spares stand in islands of gates and scan flops,
+each with the tie cells that hold its inputs. An island is two rows high,
+and its cells are fixed in place. Timing repair leaves its gates and tie
+cells alone. The mix of an island follows the block's own cell histogram,
+with at least one inverter, NAND, NOR, AND-OR-invert, multiplexer, buffer
+and scan flop. Every spare is the smallest drive strength of its family.
+
+============ ================================== =========== ============ ==================================================
+Island       Instances                          Supply      Clock        Contents
+============ ================================== =========== ============ ==================================================
+switched     ``spare.xCC_yRR.<family>_<n>``     ``VDD_SW``  ``clk``      three each of ``inv``, ``a22oi`` and ``sdfrbpq``;
+                                                                         one each of ``nand2``, ``nor2``, ``o21ai``,
+                                                                         ``a21oi``, ``a21o``, ``mux2`` and ``buf``; five
+                                                                         tie-low cells and one tie-high cell
+always-on    ``u_aon.spare.xCC.<family>_<n>``   ``VDD_AON`` ``ring_clk`` two each of ``a22oi`` and ``sdfrbpq``; one each
+                                                                         of ``inv``, ``nand2``, ``nor2``, ``o21ai``,
+                                                                         ``mux2`` and ``buf``; three tie-low cells and
+                                                                         one tie-high cell
+============ ================================== =========== ============ ==================================================
+
+The switched islands stand on a grid of columns ``CC`` and rows ``RR`` over
+the switched rows, from half a pitch inside the core's west edge and the
+top of the strip. Where a grid point falls on an SRAM, its halo or a read
+register region, the island moves to the nearest clear place. The
+always-on islands stand in one row along the middle of the strip, one in
+each column. The exact places are in the spare list.
+
+The tie cells are named ``<island>.tielo_<n>`` and ``<island>.tiehi_<n>``
+and drive the nets ``<island>.tielo_<n>_net`` and
+``<island>.tiehi_<n>_net``. Every input of a spare gate is on a tie-low
+net and its output is open. A spare flop (``sg13g2_sdfrbpq_1``) has its
+``CLK`` on a leaf of its domain's clock tree, ``SCE`` on ``scan_en``,
+``SCD`` and ``Q`` in a scan chain of its own domain, ``D`` on a tie-low
+net and ``RESET_B`` on the island's tie-high net.
+
+An unused spare is in no functional path. A gate drives nothing and its
+inputs never switch. A flop loads 0 at every edge of its clock, and its
+``Q`` reaches only the ``SCD`` pin of the next flop of its chain, in some
+chains through delay cells that repair the hold time of shift. That pin is
+selected only while ``scan_en`` is high. In scan shift a spare flop is one
+more position of its chain.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A fix takes its spares from the nearest island of the domain of the logic
+that it changes: ``spare.*`` islands for the switched domain and
+``u_aon.spare.*`` islands for logic under ``u_aon``. A switched spare in
+an always-on path loses power in sleep, and a net from the switched domain
+into the strip needs a clamp.
+
+A spare gate is used as follows.
+
+#. Each input that the function needs is cut from its tie-low net and
+   connected to the net that drives it. An input that must be held high
+   (``B1`` of an ``o21ai`` used as a NOR, for example) moves to the
+   island's tie-high net. Unused inputs stay tied.
+#. The load pins are cut from their old driver and connected to the
+   spare's output.
+
+A spare flop is already clocked by a leaf of its domain's tree and sits in
+a scan chain. The tree was built with it as a sink, so its clock arrives
+with the tree's own skew and the clock is not touched. A fix cuts ``D``
+from its tie-low net and connects it to the new logic, and takes the new
+loads from ``Q``, which keeps its scan connection. ``RESET_B`` stays on the
+tie-high net for a register without reset and moves to the reset net of
+the domain's registers nearby when the register needs one. Spare flops run
+on the ungated clock, so a register that must hold its value takes a spare
+``mux2`` in front of ``D`` with its own ``Q`` fed back. The chain order is
+unchanged by a fix, but the scan patterns must be generated again from the
+edited netlist.
+
+The spare list
+~~~~~~~~~~~~~~
+
+``make r12-views`` writes the spare list with the other views of release
+1.2, and ``make r12-check-views`` reads it back. For a layout without
+spares the step prints that no list is written.
+
+======================== ===================================================== ==================================================
+File                     Contents                                              How it is made
+======================== ===================================================== ==================================================
+``cangw_spares.csv``     one row for every spare gate, spare flop and tie      generated from the final DEF; the read-back
+                         cell of the islands: cell, kind (``gate``, ``flop``   compares every row with the final DEF (cell,
+                         or ``tie``), lower-left corner in um and              place, orientation and the supply of the ``VDD``
+                         orientation, supply, island, tie nets, and for a      pin), fails on a spare missing from either side,
+                         flop the leaf buffer that drives its ``CLK`` and the  and checks that each flop's leaf drives its
+                         nearest other leaf of the same tree where that is a   ``CLK`` net in the final DEF and in ``cangw.v``
+                         different buffer
+======================== ===================================================== ==================================================
+
+The list's first line names its generator, and its second line holds the
+column names. Distances to a leaf are Manhattan distances between cell
+centres. Leaves are traced from the clock port through buffers and
+inverters only, so they belong to the ungated tree.
+
+The figures below come from the first complete layout of release 1.2
+(``make r12-final``), from the summary that ``make r12-views`` prints. The
+distance to an island is measured from a cell's centre to the nearest edge
+of the island's outline, over every placed cell of the domain without
+fill and decap cells.
+
+============================================ ====================================================
+Figure                                       Result
+============================================ ====================================================
+Islands                                      135 switched, 15 always-on
+Spare gates, spare flops, tie cells          1,875, 435, 870 (405 flops in ``VDD_SW``, 30 in
+                                             ``VDD_AON``)
+Area                                         51,248 um2, 3.10% of the standard-cell area; 3,180
+                                             of 101,729 standard cells (3.13%), fill and
+                                             decap cells left out
+Largest distance to an island, ``VDD_SW``    202.0 um, from a flop of ``u_slots`` at the north
+                                             edge to ``spare.x07_y08``; 90 cells beyond 180 um
+Largest distance to an island, ``VDD_AON``   104.8 um
+Distance from a spare flop to its leaf       79.2 um on average, 247.1 um at most
+                                             (``spare.x05_y08.sdfrbpq_2``); 153 flops have a
+                                             nearer leaf of the same tree
+Decoupling cells                             109,394
+============================================ ====================================================
+
+The 90 cells beyond the Specification's 180 um (Spare cells) lie in the
+top rows between x = 1,065 um and 1,810 um, above the last row of
+islands, which stands some 150 um below the core's north edge.
+
+.. image:: ../runs/r12_spares.png
+   :alt: spare islands and decoupling cells of release 1.2
+
+The islands and the decoupling cells of release 1.2 over its final layout
+(``make r12-picture``). Switched islands are yellow and always-on islands
+green, each drawn larger than it is. The decoupling cells tint the rows
+that they fill, and the other cells are grey.
+
+No fix has yet been made with the spares. The timing of a spare flop's
+paths after a fix, and scan patterns over the spare flops, have not been
+run.
+
 What was not checked
 --------------------
 

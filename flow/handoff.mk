@@ -1,4 +1,4 @@
-# Hand-off views of the final layout
+# Hand-off views of the final layout of the release in FLOW_BUILD
 HANDOFF_DIR = $(FLOW_BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 FINAL_DB = $(ORFS_RESULTS)/6_final.odb
@@ -27,9 +27,9 @@ endef
 
 TIMER = $(LAYOUT)
 
-.PHONY: handoff check-handoff abstract-picture
+.PHONY: views check-views abstract-picture
 
-handoff: final
+views: final
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_WORK)
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/cangw.gds
 	cp flow/cangw.upf $(HANDOFF_DIR)/cangw.upf
@@ -52,12 +52,16 @@ handoff: final
 	    $(LAYOUT) -threads $(FLOW_THREADS) flow/handoff_model.tcl > $(HANDOFF_WORK)/model_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/model_$$corner.log; exit 1; }; \
 	done
+	@python3 scripts/spare_list.py --def $(FINAL_DEF) $(foreach lef,$(PICTURE_LEFS),--lef $(lef)) --out $(HANDOFF_DIR)/cangw_spares.csv \
+	  > $(HANDOFF_WORK)/spares.log 2>&1 || { cat $(HANDOFF_WORK)/spares.log; exit 1; }
+	@cat $(HANDOFF_WORK)/spares.log
 	ls -l $(HANDOFF_DIR)
 
-# the views read back: abstract against the layout and the supply sources,
-# timing models and constraints by the timer against the final netlist, and
-# each SPEF corner against the parasitics of the sign-off run in SIGNOFF_OUT
-check-handoff:
+# the views read back: abstract and spare list against the layout and the
+# supply sources, timing models and constraints by the timer against the final
+# netlist, and each SPEF corner against the parasitics of the sign-off run in
+# SIGNOFF_OUT
+check-views:
 	@python3 scripts/check_handoff.py $(HANDOFF_DIR) $(FINAL_DEF) $(SIGNOFF_CONFIG) "$(TIMER)" $(FINAL_DB) $(SIGNOFF_OUT) \
 	  > $(FLOW_BUILD)/handoff_check.log 2>&1; \
 	status=$$?; cat $(FLOW_BUILD)/handoff_check.log; \

@@ -30,6 +30,12 @@ ROUTING_COLOURS = {
 }
 PHYSICAL_MASTER = re.compile(r"fill|decap|tapcell|antenna", re.IGNORECASE)
 MACRO_MASTER = re.compile(r"^RM_")
+DECAP_MASTER = re.compile(r"^sg13g2_decap_")
+SPARE_ISLAND = re.compile(r"^(?:u_aon\.)?spare\.x\d+(?:_y\d+)?(?=\.)")
+SPARE_COLOURS = {"switched": "#ffd21f", "always-on": "#3bff7a", "decap": "#1f4d6b", "logic": "#6e6e6e"}
+
+# an island is some 50 by 8 um, so its mark is drawn this much larger on each side
+ISLAND_MARGIN = 12.0
 
 # nets wider than this (clocks, resets, scan enable) say nothing about the unit
 UNIT_NET_LIMIT = 40
@@ -44,6 +50,7 @@ def parse_arguments():
     parser.add_argument("--pixels", type=int, default=800)
     parser.add_argument("--start", help="an earlier DEF of the same block, for --changes")
     parser.add_argument("--changes", help="picture of the cells added and removed since --start")
+    parser.add_argument("--spares", help="picture of the spare islands and the decoupling cells")
     return parser.parse_args()
 
 
@@ -304,6 +311,56 @@ def changes_picture(args, die, components, regions, sizes):
         print(f"picture: {label:10s} {len(names):6d} cells")
 
 
+def spares_picture(args, die, components, regions, sizes):
+    islands = defaultdict(list)
+    for name, place in components.items():
+        match = SPARE_ISLAND.match(name)
+        if match:
+            islands[match.group(0)].append(cell_box(sizes, *place))
+    if not islands:
+        raise SystemExit(f"picture: {args.def_file} has no spare cells")
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("picture")
+    view = lay.LayoutView()
+    view.show_layout(layout, False)
+
+    draw_common(layout, top, view, die, components, sizes)
+    logic = layout.layer(db.LayerInfo("logic"))
+    decap = layout.layer(db.LayerInfo("decap"))
+    decap_count = 0
+    for name, (master, x, y, orient) in components.items():
+        if DECAP_MASTER.match(master):
+            top.shapes(decap).insert(cell_box(sizes, master, x, y, orient))
+            decap_count += 1
+        elif not PHYSICAL_MASTER.search(master) and not MACRO_MASTER.match(master):
+            top.shapes(logic).insert(cell_box(sizes, master, x, y, orient))
+    add_layer(view, layout, logic, SPARE_COLOURS["logic"])
+    add_layer(view, layout, decap, SPARE_COLOURS["decap"])
+
+    counts = Counter()
+    marks = {kind: layout.layer(db.LayerInfo(f"{kind} islands")) for kind in ("switched", "always-on")}
+    for island, boxes in islands.items():
+        kind = "always-on" if island.startswith("u_aon.") else "switched"
+        outline = db.DBox()
+        for box in boxes:
+            outline += box
+        top.shapes(marks[kind]).insert(outline.enlarged(ISLAND_MARGIN, ISLAND_MARGIN))
+        counts[kind] += 1
+    for kind, layer in marks.items():
+        add_layer(view, layout, layer, SPARE_COLOURS[kind], "#ffffff", width=1)
+    draw_strip(layout, top, view, regions)
+
+    pixel = (die[2] - die[0]) * 1.2 / args.pixels
+    entries = [(f"switched island {counts['switched']}", SPARE_COLOURS["switched"]),
+               (f"always-on island {counts['always-on']}", SPARE_COLOURS["always-on"]),
+               (f"decap cell {decap_count}", SPARE_COLOURS["decap"]),
+               ("logic cell", SPARE_COLOURS["logic"]), ("SRAM macro", "#3a3a3a"), ("always-on strip", "#ff4fd8")]
+    legend(layout, top, view, entries, (die[2] + 0.03 * (die[2] - die[0]), die[3] - 12 * pixel), pixel)
+    render(layout, top, view, die, args.pixels, 0.24 * (die[2] - die[0]), args.spares, oversampling=2)
+    print(f"picture: {counts['switched']} switched and {counts['always-on']} always-on islands, {decap_count} decap cells")
+
+
 def main():
     args = parse_arguments()
     sizes = read_macro_sizes(args.lef)
@@ -314,6 +371,8 @@ def main():
         routed_picture(args, die, components, regions, sizes)
     if args.changes:
         changes_picture(args, die, components, regions, sizes)
+    if args.spares:
+        spares_picture(args, die, components, regions, sizes)
 
 
 main()
