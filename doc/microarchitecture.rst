@@ -900,3 +900,29 @@ gate's enable, the synchronizers, and the sequencer, whose 36 flops would
 need its whole next-state logic in an enable. The own check of the final
 netlist counts the registers behind a gate for each unit and fails below
 three quarters of all registers or on a free group without a listed reason.
+
+Spare cells and decoupling cells
+--------------------------------
+
+From release 1.2 the layout holds cells that no unit of the RTL
+instantiates. The flow adds them, and none of them takes part in the
+function.
+
+Spare cells stand in islands on a grid over the core and in a row in the
+always-on strip, with a mix taken from the block's own cell histogram. A
+spare gate has its inputs tied low and its output open. A spare flop has
+its data input tied low and its reset tied high, is clocked from a leaf
+of its domain's tree, and sits in a scan chain of its domain, where it
+adds one stage. Islands in the strip are part of ``u_aon`` and its
+supply. The Specification (Spare cells) derives the pitch and the mix,
+and the Integration notes (Spare cells) say how a fix in the metal layers
+uses them.
+
+Decoupling cells fill the free sites of the rows, first where the
+grid's drop is largest and then everywhere else, ahead of detailed
+routing. Those in the strip sit on ``VDD_AON``. The Specification
+(Supply decoupling) derives how much each rail needs.
+
+The spare flops stay on the free clock and are the only registers added
+to it. A clock gate with its enable tied off would hold them, but timing
+would then see them as unclocked in function.

@@ -664,6 +664,115 @@ rate, and each received frame is routed to four destinations. On each bus
 one frame in five then comes from the outside node and four are the
 block's own transmissions, which keeps every bus full.
 
+Supply decoupling
+^^^^^^^^^^^^^^^^^
+
+Within a clock cycle the charge that the cells draw comes from the
+capacitance between each supply and ``VSS`` on the die, because the chip's
+supply network and the package respond far more slowly. Over one cycle at
+the peak workload the droop must stay within 5% of 1.08 V (54 mV) on each
+rail as a whole and in every tile of the core. The droop is estimated to
+first order as the charge of one cycle over that capacitance, by the
+project's check ``make check-droop`` on the final layout and the power run
+of its sign-off.
+
+The charge of one cycle is Q = P / (V f), where P is an instance's power in
+the sign-off's power run on the peak workload at the slow corner, V is
+1.08 V and f is 133.3 MHz. A cell's charge is counted at its centre. An
+SRAM draws its charge through its ``VDD!`` and ``VDDARRAY!`` pins, so its
+charge is spread over the area of their shapes, which cover the array and
+the 38.8 um beside its pin edge.
+
+The capacitance between a rail and ``VSS`` has three sources.
+
+=============== ============================================= ============================================
+Source          Model                                         Data
+=============== ============================================= ============================================
+decap cells     small-signal capacitance at 1.08 V            the kit's cell netlist and device models in
+                                                              ngspice, slow corner
+idle nets       the capacitance of every output net that      routed wires from the DEF with the
+                keeps its level in the cycle, which its       technology LEF's area and edge capacitance,
+                driver holds between the rail and ``VSS``     input pins from the slow Liberty, and the
+                                                              share of cycles in which the net toggles
+grid            the rail's supply wires to the substrate,     special wires from the DEF, technology LEF
+                their overlap with ``VSS`` wires on other
+                layers, and their side coupling to ``VSS``
+                wires within 10 um
+=============== ============================================= ============================================
+
+A net of capacitance C whose driver has the switching power P_s toggles
+in a share a = 2 P_s / (C V² f) of the cycles and adds (1 - a) C, or
+nothing for a of 1 or more, as on clock nets. The LEF gives only the
+capacitance to the substrate, about half of the wire capacitance that the
+sign-off extracts (680 against 1,255 pF at nominal on release 1.0). The
+junctions of the n-wells and any capacitance inside an SRAM are left out
+as well, so the idle figure is low. A decap cell is two MOS gates in
+inversion, and its capacitance changes by less than 0.01% between 1 MHz
+and 1 GHz.
+
+=================== ========== ============= ========== ======== =================
+Cell                Slow (fF)  Typical (fF)  Area (um2) fF/um2   Leakage, slow (pW)
+=================== ========== ============= ========== ======== =================
+``sg13g2_decap_4``  17.07      17.88         7.26       2.35     98.6
+``sg13g2_decap_8``  33.77      35.40         12.70      2.66     197.3
+=================== ========== ============= ========== ======== =================
+
+Slow uses the kit's ``mos_ss`` models at 125 C and typical its ``mos_tt``
+models at 25 C, both at 1.08 V. The leakage is the slow Liberty's, which
+ngspice reproduces within 1.5%.
+
+``VSS`` is one net for both rails, and every decap cell and idle net sits
+between a rail and ``VSS``. ``VSS`` is therefore judged with the charge and
+the capacitance of both rails together.
+
+The core is judged in six tiles of 873 um, a third of its width and half
+its height, and a tile's charge is set against the capacitance inside it
+alone. The grid shares charge across a distance L in about R c L², where R
+is the sheet resistance of ``VDD_SW`` and ``VSS`` together in the weaker,
+north-south direction (0.26 ohm per square from the TopMetal1 straps) and
+c is the capacitance per area. At the density that meets 54 mV on the
+whole switched rail (0.94 fF/um2), 873 um take 190 ps. That is under half
+of a register's clock-to-output time at the slow corner (0.44 ns,
+Budgets). The clock tree and the registers draw 82% of a cycle's charge
+(11.2 and 16.5 of 33.8 mW in release 1.0), each within about that time of
+the edge that reaches it, so inside a tile
+the charge is shared before they have switched. Charge shared across a
+tile's edge is not counted, which keeps the tile figure conservative.
+Every tile holds bands or part of the central column, so none lies over
+SRAMs alone.
+
+The estimates below are for release 1.0's final layout, which has no
+decap cells, with the power of its sign-off power run on the peak
+workload (run record Supply droop). The worst tile is the south half of
+the central column (x 883 to 1,756 um, y 11 to 884 um).
+
+===================== ========== ======== ======== ======== ======== ============== ============
+Rail                  Power      Charge   Idle     Grid     Droop    Capacitance    Decap needed
+                      (mW)       (pC)     (pF)     (pF)     (mV)     for 54 mV (pF) (pF)
+===================== ========== ======== ======== ======== ======== ============== ============
+``VDD_SW``            33.26      231.0    1,300    73       168.2    4,278          2,904
+``VDD_AON``           0.51       3.6      61       3.5      55.0     66             1.2
+``VSS``, both rails   33.77      234.5    1,361    77       163.1    4,343          2,905
+worst tile of         12.2       85.0     311      13       262.5    1,574          1,250
+``VDD_SW``
+===================== ========== ======== ======== ======== ======== ============== ============
+
+The switched rail needs about 2.9 nF of decap cells, or 86,000
+``sg13g2_decap_8`` (1.09 mm2), which is 72% of the 1.51 mm2 that fill cells
+take in release 1.0. The always-on rail needs a few tens of cells. The
+worst tile needs 1,250 pF, but its fill cells leave room for 827 pF, so
+decap cells alone bring it no lower than 74 mV. Meeting 54 mV there needs
+more free sites in the south of the central column, or a case for sharing
+charge beyond the tile.
+
+The third layout of release 1.2 (run record Supply droop) holds 94,694
+``sg13g2_decap_8`` and 13,431 ``sg13g2_decap_4`` (3,246 pF on ``VDD_SW``,
+181 pF on ``VDD_AON``, 20.0 uW of leakage at the slow corner). Its
+switched rail draws 36.7 mW, for which the estimate is 54.9 mV on
+``VDD_SW``, 19.1 mV on ``VDD_AON``, 53.1 mV on ``VSS`` and 92.6 mV in the
+worst tile, the same tile as before. The switched rail is 76 pF short of
+its target, and the worst tile can reach 83 mV at best.
+
 Budgets
 -------
 

@@ -15,6 +15,7 @@ FLOW_CONFIG ?= flow/config.mk
 FLOW_SETTINGS ?= flow/config.mk
 PLACE_SCRIPTS ?=
 ROUTE_SCRIPTS ?=
+FINAL_SCRIPTS ?=
 
 SYNTH_DIR = $(FLOW_BUILD)/synth
 STAGE_DIR = $(FLOW_BUILD)/stages
@@ -114,7 +115,7 @@ do-route:
 	EXPORT_DB=$(ORFS_RESULTS)/5_route.odb EXPORT_DEF=$(ROUTED_DEF) $(LAYOUT) flow/export.tcl > /dev/null
 
 final: route
-	$(call run_if_changed,$(STAGE_DIR)/final.hash,$(ROUTED_DEF) $(FLOW_SETTINGS) flow/fill.tcl flow/domains.tcl,do-final)
+	$(call run_if_changed,$(STAGE_DIR)/final.hash,$(ROUTED_DEF) $(FLOW_SETTINGS) flow/fill.tcl flow/domains.tcl $(FINAL_SCRIPTS),do-final)
 
 do-final:
 	rm -f $(ORFS_RESULTS)/6_*
@@ -144,3 +145,4 @@ placed-picture: place
 
 include flow/signoff.mk
 include flow/handoff.mk
+include flow/droop.mk

@@ -7,7 +7,7 @@ R12_RELEASED_PINS = $(ORFS_RESULTS)/3_2_place_iop.tcl
 R12_RTL = $(patsubst rtl/%,$(R12_SOURCE)/rtl/%,$(DESIGN_RTL))
 R12_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk FLOW_BUILD=$(R12_BUILD) FLOW_CONFIG=flow/r12_config.mk \
 	FLOW_SETTINGS="flow/config.mk flow/r12_config.mk" PLACE_SCRIPTS="flow/r12_place.tcl flow/spares.tcl flow/r12_pins.tcl $(R12_RELEASED_PINS)" \
-	ROUTE_SCRIPTS=flow/decap.tcl DESIGN_RTL="$(R12_RTL)"
+	ROUTE_SCRIPTS=flow/decap.tcl FINAL_SCRIPTS=flow/r12_fill.tcl DESIGN_RTL="$(R12_RTL)"
 
 .PHONY: r12-source r12-released-pins r12-synth r12-floorplan r12-place r12-cts r12-grt r12-route r12-final
 .PHONY: r12-check-placed r12-equivalence-placed r12-early
@@ -67,7 +67,7 @@ r12-signoff: r12-final
 	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_BUILD=$(R12_BUILD) mutant-proofs || status=1; \
 	$(MAKE) --no-print-directory -f Makefile worst-case || status=1; \
 	signoff run $(R12_SIGNOFF_CONFIG) --out $(R12_SIGNOFF_OUT) -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -f Makefile check-droop || status=1; \
+	$(R12_FLOW) SIGNOFF_OUT=$(R12_SIGNOFF_OUT) DROOP_DIR=$(R12_BUILD)/droop check-droop || status=1; \
 	exit $$status
 
 # hand-off views of release 1.2, read back against its sign-off run

@@ -21,5 +21,14 @@ export CANGW_SPARE_AON_SLOTS = 10
 # holds decaps already, so the strip gets its decaps from the fill pass.
 export PRE_DETAIL_ROUTE_TCL = $(CANGW_FLOW)/decap.tcl
 export CANGW_DECAP_CELLS = sg13g2_decap_8 33.8 sg13g2_decap_4 17.1
+
+# about half of the 2.9 nF that the switched rail needs, near its drops
 export CANGW_DECAP_TARGET = 1500000
-export CANGW_DECAP_RESERVE = 0.1
+
+# The routed repair adds about 1,550 hold buffers, some 23,000 um2. A
+# reserve of 4% of every gap leaves about twice that, spread over the core,
+# and 10% left the switched rail short of its decoupling target.
+export CANGW_DECAP_RESERVE = 0.04
+
+# fill, and the strip's spacer cells back in its group
+export PRE_FINAL_REPORT_TCL = $(CANGW_FLOW)/r12_fill.tcl
