@@ -93,25 +93,28 @@ foreach row [$block getRows] {
       set sites [expr {($low - $cursor) / $site_width}]
       set usable [expr {int($sites * (1.0 - $reserve))}]
       set start [expr {[$box xMin] + (($cursor - [$box xMin]) + $site_width - 1) / $site_width * $site_width}]
-      set chosen {}
-      set used 0
-      foreach master $decap_masters {
-        set width_sites [expr {[$master getWidth] / $site_width}]
-        while {$usable - $used >= $width_sites} {
-          lappend chosen $master
-          incr used $width_sites
+
+      # the most sites that whole decap cells can cover within the usable ones
+      set wide [lindex $decap_masters 0]
+      set narrow [lindex $decap_masters 1]
+      set wide_sites [expr {[$wide getWidth] / $site_width}]
+      set narrow_sites [expr {[$narrow getWidth] / $site_width}]
+      set best_wide 0
+      set best_narrow 0
+      for {set count_wide [expr {$usable / $wide_sites}]} {$count_wide >= 0 && $count_wide >= $usable / $wide_sites - $narrow_sites} {incr count_wide -1} {
+        set count_narrow [expr {($usable - $count_wide * $wide_sites) / $narrow_sites}]
+        if {$count_wide * $wide_sites + $count_narrow * $narrow_sites > $best_wide * $wide_sites + $best_narrow * $narrow_sites} {
+          set best_wide $count_wide
+          set best_narrow $count_narrow
         }
       }
-
-      # a gap of one site can hold no cell, so it is never left
-      if {$sites - $used == 1 && [llength $chosen]} {
-        set used [expr {$used - [[lindex $chosen end] getWidth] / $site_width}]
-        set chosen [lrange $chosen 0 end-1]
-      }
+      set chosen [concat [lrepeat $best_wide $wide] [lrepeat $best_narrow $narrow]]
+      set used [expr {$best_wide * $wide_sites + $best_narrow * $narrow_sites}]
 
       # The routed repair lays fillers again after it has placed its cells,
       # from the spacer cells that the layout holds. Fill cells close the
-      # narrow ends of the gaps now, so that it finds them among those.
+      # narrow ends of the gaps now, so that it finds them among those, and
+      # no gap of one site is left.
       if {$sites - $used <= 3} {
         foreach width_sites {2 1} {
           while {$sites - $used >= $width_sites} {

@@ -66,7 +66,7 @@ r12-signoff: r12-final
 	$(MAKE) --no-print-directory -f Makefile r12-checks || status=1; \
 	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_BUILD=$(R12_BUILD) mutant-proofs || status=1; \
 	$(MAKE) --no-print-directory -f Makefile worst-case || status=1; \
-	signoff run $(R12_SIGNOFF_CONFIG) --out $(R12_SIGNOFF_OUT) -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(R12_SIGNOFF_CONFIG) -D build=$(R12_BUILD) --out $(R12_SIGNOFF_OUT) -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(R12_FLOW) SIGNOFF_OUT=$(R12_SIGNOFF_OUT) DROOP_DIR=$(R12_BUILD)/droop check-droop || status=1; \
 	exit $$status
 
@@ -83,7 +83,7 @@ r12-drc-full: r12-final
 	sed -e 's/^extra_rules = false/extra_rules = true/' -e 's/^design = /patience = 4\ndesign = /' \
 	  $(R12_SIGNOFF_CONFIG) > $(R12_BUILD)/cangw_r12_drc_full.toml
 	grep -q "^extra_rules = true" $(R12_BUILD)/cangw_r12_drc_full.toml
-	signoff run $(R12_BUILD)/cangw_r12_drc_full.toml --only drc --out $(R12_DRC_FULL_OUT) -j $(FLOW_THREADS)
+	signoff run $(R12_BUILD)/cangw_r12_drc_full.toml -D build=$(R12_BUILD) --only drc --out $(R12_DRC_FULL_OUT) -j $(FLOW_THREADS)
 
 # spare islands and decoupling cells over the final layout
 .PHONY: r12-picture
