@@ -10,10 +10,11 @@ streams and a place on the chip's register ring.
 Releases
 --------
 
-The views describe release 1.1, a functional ECO on the layout of
-release 1.0. Its netlist and layout are release 1.0's with the edits of the
-fix, and the outline, pins, pin order, supply taps and the place of every
-other cell are unchanged.
+The views describe release 1.2, which lays out release 1.1's function
+again with spare cells and decoupling cells. Its outline, ports, pins,
+pin order and supply taps are release 1.1's, which are release 1.0's, so
+it takes release 1.1's place in the chip unchanged. Release 1.1 was a
+functional ECO on the layout of release 1.0.
 
 ============ ============================================================
 Release      Change seen at the ports and registers
@@ -29,6 +30,12 @@ Release      Change seen at the ports and registers
              cancelled frame when the copy unit reaches it, and no longer
              counts the stored result of a frame already dropped. The
              register map is unchanged.
+1.2          No change at the ports or registers. Spare cells in islands
+             over the core and in the strip, for fixes in the metal
+             layers, and decoupling cells in the free sites of the rows.
+             The spare flops add one stage each to the scan chains of
+             their domain (Spare cells), so the chains of ``scan_in`` are
+             1,543 to 1,550 flops long and that of ``scan_aon_in`` 679.
 ============ ============================================================
 
 Software that reads ``CNT_NO_SLOT`` as a count of slot shortage alone must
@@ -40,10 +47,12 @@ routes of four destinations and no host frame in the way.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout, from the final
-layout of the flow, into ``handoff/`` of the flow's build folder, and
-``make check-handoff`` reads them back. ``make eco1-handoff`` does both for
-release 1.1, from the ECO's final layout in the ECO's build folder.
+``make handoff`` builds every view of release 1.2 from a clean checkout,
+from its final layout, into build/r12/handoff, and ``make check-handoff``
+reads them back against the final layout and release 1.2's sign-off run.
+``make eco1-handoff`` does both for release 1.1, from the ECO's final
+layout in the ECO's build folder. Release 1.2's views include the spare
+list (Spare cells).
 
 ======================== ===================================================== ==================================================
 File                     Contents                                              How it is made
@@ -372,9 +381,10 @@ edited netlist.
 The spare list
 ~~~~~~~~~~~~~~
 
-``make r12-views`` writes the spare list with the other views of release
-1.2, and ``make r12-check-views`` reads it back. For a layout without
-spares the step prints that no list is written.
+``make handoff`` writes the spare list with the other views of release
+1.2, and ``make check-handoff`` reads it back. For a layout without
+spares, as in release 1.1's views, the step prints that no list is
+written.
 
 ======================== ===================================================== ==================================================
 File                     Contents                                              How it is made
@@ -393,11 +403,10 @@ column names. Distances to a leaf are Manhattan distances between cell
 centres. Leaves are traced from the clock port through buffers and
 inverters only, so they belong to the ungated tree.
 
-The figures below come from the first complete layout of release 1.2
-(``make r12-final``), from the summary that ``make r12-views`` prints. The
-distance to an island is measured from a cell's centre to the nearest edge
-of the island's outline, over every placed cell of the domain without
-fill and decap cells.
+The figures below come from release 1.2's final layout, from the summary
+that ``make handoff`` prints. The distance to an island is measured from a
+cell's centre to the nearest edge of the island's outline, over every
+placed cell of the domain without fill and decap cells.
 
 ============================================ ====================================================
 Figure                                       Result
@@ -405,21 +414,15 @@ Figure                                       Result
 Islands                                      135 switched, 15 always-on
 Spare gates, spare flops, tie cells          1,875, 435, 870 (405 flops in ``VDD_SW``, 30 in
                                              ``VDD_AON``)
-Area                                         51,248 um2, 3.10% of the standard-cell area; 3,180
-                                             of 101,729 standard cells (3.13%), fill and
+Area                                         51,248 um2, 3.09% of the standard-cell area; 3,180
+                                             of 103,007 standard cells (3.09%), fill and
                                              decap cells left out
-Largest distance to an island, ``VDD_SW``    202.0 um, from a flop of ``u_slots`` at the north
-                                             edge to ``spare.x07_y08``; 90 cells beyond 180 um
-Largest distance to an island, ``VDD_AON``   104.8 um
-Distance from a spare flop to its leaf       79.2 um on average, 247.1 um at most
-                                             (``spare.x05_y08.sdfrbpq_2``); 153 flops have a
+Largest distance to an island, ``VDD_SW``    142.7 um, within the Specification's 180 um
+Largest distance to an island, ``VDD_AON``   101.9 um
+Distance from a spare flop to its leaf       69.1 um on average, 261.1 um at most
+                                             (``spare.x11_y08.sdfrbpq_2``); 146 flops have a
                                              nearer leaf of the same tree
-Decoupling cells                             109,394
 ============================================ ====================================================
-
-The 90 cells beyond the Specification's 180 um (Spare cells) lie in the
-top rows between x = 1,065 um and 1,810 um, above the last row of
-islands, which stands some 150 um below the core's north edge.
 
 .. image:: ../runs/r12_spares.png
    :alt: spare islands and decoupling cells of release 1.2
@@ -448,5 +451,10 @@ What was not checked
 * The four-state sleep and wake simulation makes the switched domain's
   state cells and SRAM outputs unknown while it is off, not its
   combinational cells, and uses one fixed pair of load-switch delays.
+* The supply droop within a cycle is a first-order estimate of charge
+  over capacitance (Specification, Supply decoupling), with no package or
+  transient model. In release 1.2 it meets 54 mV on each rail as a whole
+  but not in the south and north halves of the central column.
+* No fix has been made with the spare cells.
 * No silicon exists. Every figure comes from the runs recorded in the
   repository.

@@ -765,13 +765,107 @@ decap cells alone bring it no lower than 74 mV. Meeting 54 mV there needs
 more free sites in the south of the central column, or a case for sharing
 charge beyond the tile.
 
-The third layout of release 1.2 (run record Supply droop) holds 94,694
-``sg13g2_decap_8`` and 13,431 ``sg13g2_decap_4`` (3,246 pF on ``VDD_SW``,
-181 pF on ``VDD_AON``, 20.0 uW of leakage at the slow corner). Its
-switched rail draws 36.7 mW, for which the estimate is 54.9 mV on
-``VDD_SW``, 19.1 mV on ``VDD_AON``, 53.1 mV on ``VSS`` and 92.6 mV in the
-worst tile, the same tile as before. The switched rail is 76 pF short of
-its target, and the worst tile can reach 83 mV at best.
+The final layout of release 1.2 (run record Release 1.2 layout) holds
+87,675 ``sg13g2_decap_8`` and 38,277 ``sg13g2_decap_4`` (3,416 pF on
+``VDD_SW``, 197 pF on ``VDD_AON``, 21.1 uW of leakage at the slow
+corner). Its switched rail draws 36.7 mW, for which the estimate is 52.9
+mV on ``VDD_SW``, 17.9 mV on ``VDD_AON`` and 51.2 mV on ``VSS``, all
+within 54 mV. The worst tile is the same as before and reads 91.0 mV, and
+all its free sites would bring it to about 83 mV. The north half of the
+central column reads 57.3 mV. Both tiles stay open.
+
+Spare cells
+-----------
+
+From release 1.2 the block carries spare cells, so that a fix after
+tape-out can be made in the metal layers alone. They stand in islands: a
+grid of 15 columns by 10 rows over the core above the always-on strip,
+174.6 um apart east-west and 168.1 um north-south, and a row of 15
+islands in the middle of the strip, at the same columns. A grid point
+that falls on a macro, its halo or a read-register region moves to the
+nearest clear place within half a pitch. Fifteen points lie inside a pair
+of frame-store or filter macros placed back to back, where no logic
+stands, and are left out, so the switched domain has 135 islands.
+
+The pitch follows from the detour that a fix can afford. A fix that puts
+a spare gate into a path adds the gate's delay and a wire from the path
+to the island and back. That detour may cost 0.3 ns at the slow corner,
+4% of the 7.5 ns cycle, so that a path with 1 ns of slack keeps 0.7 ns
+for the spare gate itself and for the load that the new wire puts on the
+driver that it taps. The detour is driven by one of the island's cells of
+drive 1: an inverter or buffer has about 4.35 kohm at the slow corner
+(the slope of the slow Liberty's delay tables between 39 and 108 fF), and
+a signal wire on Metal2 to Metal5 has 2.07 ohm and 0.173 fF per um (the
+flow's estimate of routed wire). A detour of length L then costs
+
+   4.35 kohm x 0.173 fF/um x L + 0.5 x 2.07 ohm/um x 0.173 fF/um x L²
+
+which reaches 0.3 ns at L = 367 um, or 183 um each way. The islands are
+therefore placed at most 180 um apart in either direction, which puts an
+island centre within (174.6 + 168.1) / 2 = 171 um, along the axes, of
+every point that the grid covers. On release 1.2's final layout every
+placed cell lies within 142.7 um of an island of its domain, measured to
+the island's edge (Integration notes, Spare cells).
+
+An island's mix is taken from the block's own cell histogram, counted by
+function over the netlist when the islands are inserted. Every island
+holds one cell of each family that a fix needs: an inverter, NAND2, NOR2,
+the most used AOI (``a22oi``), a 2:1 mux, a buffer and a scan flop with
+asynchronous reset (``sdfrbpq``). The remaining places go to the
+families by largest remainder over their shares of the histogram. All
+cells have drive 1.
+
+============== ============= ============== ====================
+Family         Switched      Strip island   Share of the
+               island (16)   (10)           histogram
+============== ============= ============== ====================
+``inv``        3             1              15.2%
+``a22oi``      3             2              17.9%
+``sdfrbpq``    3             2              15.4%
+``nand2``      1             1              7.8%
+``o21ai``      1             1              8.1%
+``nor2``       1             1              5.2%
+``buf``        1             1              5.5%
+``a21oi``      1                            4.4%
+``a21o``       1                            2.5%
+``mux2``       1             1              below 0.1%
+============== ============= ============== ====================
+
+The histogram counts 81,874 cells of 26 families in the netlist that
+placement starts from, without tie cells, clock gates and memories. The
+mux is there because a fix needs one, since synthesis maps nearly every
+select into AOI cells.
+
+Every spare input is tied low through a tie-low cell of its island, each
+serving at most eight pins (the kit's fanout limit), and every spare
+flop's reset is tied high through a tie-high cell. Outputs are left open.
+The spare gates, the tie cells and the tie nets are held from repair.
+Spare flops are clocked from the root of their domain's clock (``clk`` or
+``ring_clk``), so that the tree builder gives them leaves of its own
+tree, and their scan inputs and outputs are stitched into the chains of
+their domain with every other flop. They stay on the free clock. A clock
+gate with its enable tied off would keep them from drawing clock power,
+but timing would then see them unclocked in function, which the
+constraints checks refuse. The clock that they and their leaves draw is
+the largest part of the power that the spares cost (Spare cells and
+decoupling, in the run record of release 1.2).
+
+An unused spare stays out of every functional path. Its inputs are
+constants, no gate reads its output, and a spare flop's output reaches
+only the scan input of the next flop in its chain, which only
+``scan_en`` selects.
+
+A fix connects a spare gate by moving its inputs from the tie net to the
+logic and taking its output to the load. A spare flop is already
+clocked. Its data input moves from the tie-low net to the logic, and its
+reset from the tie-high net to its domain's reset where the fix needs
+one. Its scan connection stays as it is.
+
+The islands hold 2,310 spare cells (135 x 16 and 15 x 10) and 870 tie
+cells, 50,622 um2, about 3% of the placed cells and of their area. The share follows from the pitch, which timing sets, and
+from the island, which must hold one of each family that a fix needs and
+two or three of the most used. Halving the island would leave one
+inverter and one flop for a fix.
 
 Budgets
 -------

@@ -37,3 +37,7 @@ handoff_spef_1_0,d1d64ee,hand-off views,0.404,,0.110,,,,4664233,SPEF corners ext
 handoff_spef_1_1,35e8e97,hand-off views,0.381,,0.071,,,,4664233,make eco1-handoff and check-handoff PASS; both SPEF corners equal to the ECO sign-off's parasitics; see handoff_spef.rst
 worst_case_1_1,b908937,worst-case testbench run,,,,,,,,make eco1-worst-case: PASS at 15/133/225 cycles a bit (24/6/0 of 48 dropped whole and counted); fails on release 1.0 at 15 cycles; see worst_case.rst
 signoff_rebuild_1_1,9129cf6,make signoff (clean checkout),0.381,0.000,0.070,,0,101460,4664233,SIGNOFF PASS cangw (30) and cangw_eco1 (32); worst case and every own check PASS; ECO final DEF identical to 935b32b's; 87 min 42 s; see release_1_1.rst
+r12_first_layouts,1a4a132,sign-off (slack),0.425,0.000,-0.007,,,,4664233,release 1.2's first layouts: the routed repair's round undone three times (spacer gaps) and hold short at a frame-store input (fast); working tree over 1a4a132; see r12_layout.rst
+r12_spare_clock_gate,1a4a132,placement,,,,,,,,spare flops behind a clock gate with its enable tied low: 435 unclocked spare flops in func; taken out; working tree over 1a4a132; see r12_layout.rst
+r12_fill_ends,ac1fda0,sign-off,0.364,0.000,0.107,0,0,103011,4664233,fill cells at the gaps' narrow ends: routed repair kept; 30 checks pass (record not yet written); own domain check fails on the strip's decaps; see r12_layout.rst
+r12_reserve_4,10fa2fa,droop estimate,,,,,,,4664233,decap reserve 4% and widest cover: VDD_SW 52.9 mV (54.9 at 10%); worst tile 91.0 mV; 2 of 6 tiles fail; see r12_layout.rst

@@ -33,3 +33,20 @@ cangw_eco1,setup_slack_ns,0.380671
 cangw_eco1,synth_cells,81226
 cangw_eco1,timed_endpoints,110741
 cangw_eco1,wire_length_um,7.57322e+06
+cangw_r12,bench_cycles,77821
+cangw_r12,bench_data_phase_mbps,128
+cangw_r12,bench_steady_end_ns,578463
+cangw_r12,bench_steady_start_ns,74463
+cangw_r12,cell_area_um2,1.65741e+06
+cangw_r12,core_area_um2,4.56361e+06
+cangw_r12,die_area_um2,4.66423e+06
+cangw_r12,excepted_endpoints,21250
+cangw_r12,exceptions,19
+cangw_r12,hold_slack_ns,0.107445
+cangw_r12,max_delays_ns,27.5
+cangw_r12,period_ns,7.5
+cangw_r12,power_mw,37.4047
+cangw_r12,setup_slack_ns,0.364459
+cangw_r12,synth_cells,81226
+cangw_r12,timed_endpoints,112041
+cangw_r12,wire_length_um,7.54836e+06
