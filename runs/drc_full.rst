@@ -55,3 +55,38 @@ the longest part, 3 h 26 min, so the run time is theirs. On release 1.0's
 layout the same parts that ended found no marker either.
 
 The row ``drc-full`` is no longer in signoff/pending.
+
+Release 1.2
+-----------
+
+``make drc-full`` runs the same deck on release 1.2's final layout. It ran
+with six threads from 19:07, on the layout of build/r12b, which the
+working tree of 10fa2fa built just before that commit. The clean ``make
+signoff`` of 10fa2fa gave a final DEF equal to it byte for byte, and
+KLayout's ``strmcmp`` finds the two GDS files equal. The machine also ran
+that sign-off, a power run and the hand-off on six to eight threads.
+
+==================================== =========================
+Part of the deck                     Release 1.2 layout
+==================================== =========================
+main rules, wells                    8 min, 0 markers
+main rules, front end (tiled)        14 min, 0 markers
+main rules, back end (tiled)         15 min, 0 markers
+extra, LU.a                          14 min, 0 markers
+extra, LU.d                          31 min, 0 markers
+extra, LU.d1                         29 min, 0 markers
+extra, metal, via and slot rules     17 min, 0 markers
+extra, LU.c and LU.c1                24 min, 0 markers
+extra, the remaining rules           64 min, 0 markers
+==================================== =========================
+
+Times here run from each part's own start to its report. The deck ran 862
+rules and ended with no marker in 74 min::
+
+   PASS  drc          3 of 3 items passed, 4454 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The latch-up rules LU.c and LU.c1, which took 3 h 26 min on release 1.1's
+layout, took 24 min here. The cause of the shorter run was not looked
+into.

@@ -41,3 +41,8 @@ r12_first_layouts,1a4a132,sign-off (slack),0.425,0.000,-0.007,,,,4664233,release
 r12_spare_clock_gate,1a4a132,placement,,,,,,,,spare flops behind a clock gate with its enable tied low: 435 unclocked spare flops in func; taken out; working tree over 1a4a132; see r12_layout.rst
 r12_fill_ends,ac1fda0,sign-off,0.364,0.000,0.107,0,0,103011,4664233,fill cells at the gaps' narrow ends: routed repair kept; 30 checks pass (record not yet written); own domain check fails on the strip's decaps; see r12_layout.rst
 r12_reserve_4,10fa2fa,droop estimate,,,,,,,4664233,decap reserve 4% and widest cover: VDD_SW 52.9 mV (54.9 at 10%); worst tile 91.0 mV; 2 of 6 tiles fail; see r12_layout.rst
+signoff_r12,10fa2fa,make signoff (clean checkout),0.364,0.000,0.107,,0,103007,4664233,SIGNOFF PASS cangw_r12 (29 checks); own checks pass but the droop estimate (2 of 6 tiles over 54 mV); 75 min 21 s; see release_1_2.rst
+drc_full_1_2,10fa2fa,DRC extra rules (six threads),,,,,0,,4664233,release 1.2's layout: PASS with no marker in 74 min (862 rules); see drc_full.rst
+handoff_1_2,10fa2fa,hand-off views,0.365,,0.107,,,,4664233,make handoff and check-handoff PASS on release 1.2's layout; spare list read back; both SPEF corners equal to the sign-off's parasitics; see release_1_2.rst
+droop_bad_input_1_2,892662c,droop estimate,,,,,,,4664233,release 1.2's layout with tile (2 0)'s 25965 decap cells taken out: tile 125.2 mV against 31.8; the check fails as it must; see release_1_2.rst
+release_1_2,892662c,sign-off (release run),0.364,0.000,0.107,,0,103007,4664233,signoff run --release: SIGNOFF PASS cangw_r12 (31 checks; lock frozen goals record among them); release 1.2; see release_1_2.rst
