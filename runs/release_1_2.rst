@@ -120,6 +120,9 @@ placed cells                     101,460           103,007
 cell area                        1,611,780 um2     1,657,407 um2
 registers, behind a gate         12,637, 88.6%     13,072, 85.6%
 wire length                      7.57 m            7.55 m
+utilization at start             53.6% (release    53.4% (synthesized
+                                 1.0's netlist)    netlist), 54.5%
+                                                   with spare cells
 outline, pins                    release 1.0's     release 1.0's
 ================================ ================= =================
 
