@@ -27,7 +27,7 @@ DROOP_LOG ?= $(DROOP_DIR)/droop.log
 DROOP_ARGS = --lef $(DROOP_LEFS) --liberty $(DROOP_LIBERTY) --capacitance $(DECAP_TABLE) \
 	--tile $(DROOP_TILE_UM) --volts $(DROOP_VOLTS) --period $(DROOP_PERIOD_NS) --limit $(DROOP_LIMIT_PCT)
 
-.PHONY: decap-capacitance check-droop droop-power droop-bad-input
+.PHONY: decap-capacitance check-droop tile-power droop-power droop-bad-input
 
 # each decap cell in ngspice with the kit's models, slow and typical
 decap-capacitance:
@@ -42,6 +42,14 @@ check-droop: $(DECAP_TABLE)
 	  --tiles-out $(DROOP_TILES) > $(DROOP_LOG) 2>&1; \
 	status=$$?; cat $(DROOP_LOG); \
 	[ $$status -eq 0 ] && grep -q "^droop: PASS" $(DROOP_LOG)
+
+# what draws the charge of each tile: a report beside the estimate, no check
+TILE_POWER_LOG ?= $(DROOP_DIR)/tile_power.log
+tile-power:
+	@mkdir -p $(dir $(TILE_POWER_LOG))
+	@python3 scripts/tile_power.py --def $(FINAL_DEF) --power $(POWER_TABLE) --lef $(DROOP_LEFS) \
+	  --liberty $(DROOP_LIBERTY) --tile $(DROOP_TILE_UM) --volts $(DROOP_VOLTS) --period $(DROOP_PERIOD_NS) \
+	  > $(TILE_POWER_LOG) 2>&1; status=$$?; cat $(TILE_POWER_LOG); exit $$status
 
 # the power run alone, for a build whose sign-off run is not at hand
 DROOP_SIGNOFF_CONFIG ?= signoff/cangw.toml

@@ -70,6 +70,12 @@ r12-signoff: r12-final
 	$(R12_FLOW) SIGNOFF_OUT=$(R12_SIGNOFF_OUT) DROOP_DIR=$(R12_BUILD)/droop check-droop || status=1; \
 	exit $$status
 
+# what draws the charge of each tile of the droop estimate, on the final
+# layout and the power run of the last r12-signoff
+.PHONY: r12-tile-power
+r12-tile-power:
+	$(R12_FLOW) SIGNOFF_OUT=$(R12_SIGNOFF_OUT) DROOP_DIR=$(R12_BUILD)/droop tile-power
+
 # hand-off views of release 1.2, read back against its sign-off run
 r12-views: r12-final
 	$(R12_FLOW) -o final SIGNOFF_CONFIG=$(R12_SIGNOFF_CONFIG) SIGNOFF_OUT=$(R12_SIGNOFF_OUT) views

@@ -162,5 +162,6 @@ Not checked
   the grid, the package or the chip's supply was run.
 * The second layout of release 1.2, the one refused above, has no
   estimate of its own.
-* The Makefile does not include flow/droop.mk yet, so its targets run with
-  ``make -f flow/droop.mk``.
+* When these runs were made the Makefile did not include flow/droop.mk, so
+  they ran with ``make -f flow/droop.mk``. It now does, through
+  flow/flow.mk, and ``make check-droop`` runs in ``make signoff``.

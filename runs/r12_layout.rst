@@ -103,6 +103,48 @@ reads 57.3 mV and would need about 70 pF more, which its free sites could
 hold only if the routed repair's reserve were given up there. Both stay open in
 signoff/pending (``droop-tile``), with their figures.
 
+What draws it
+^^^^^^^^^^^^^
+
+``make r12-tile-power`` splits each tile's charge by kind of cell, with the
+check's own placement of charge, so its totals equal the estimate's. On the
+final layout and the power run of the clean ``make signoff`` of 10fa2fa
+(the same checkout), in pC a cycle on ``VDD_SW``::
+
+   tile              SRAM   clock tree    registers  other logic     physical     total   share
+   (0, 0)            2.90        12.32        20.49         3.14         0.02     38.88   15.2%
+   (0, 1)            3.58         5.75         6.54         3.01         0.02     18.90    7.4%
+   (1, 0)            0.00        29.95        50.11        13.08         0.03     93.16   36.5%
+   (1, 1)            0.00        23.42        32.09         7.73         0.03     63.28   24.8%
+   (2, 0)            0.54        11.59        14.82         3.72         0.03     30.70   12.0%
+   (2, 1)            3.06         4.60         2.43         0.09         0.02     10.21    4.0%
+   rail             10.09        87.64       126.49        30.77         0.14    255.13
+   tile power: registers of tile (1, 0) by unit (count, pC, fC a register)
+     g_engine[1]                1839    34.80     18.9
+     g_engine[0]                 520    11.43     22.0
+     spare                        75     2.42     32.3
+     u_regs                      532     0.98      1.8
+
+The clock tree (gates included) and the registers draw 86% of the tile's
+charge, and the engines' 2,359 registers half of it. They draw 19 to 22 fC
+a register, against 1.8 fC for the host registers behind their gates and
+32 fC for a spare flop, whose clock runs in every cycle with its data
+held.
+
+The switched rail as a whole reads 52.9 mV, 2% under the limit, so a tile
+passes only where its share of the rail's charge is at most about 1.02
+times its share of the rail's capacitance (4,819 pF). The south tile's
+shares are 36.5% and 21.2% (1,023 pF), a ratio of 1.72, and the north
+tile's 24.8% and 22.9%, 1.08. Moving decap cells between tiles cannot
+reach that, and moving logic out of the central column would have to take
+about 40% of the south tile's charge with it, into tiles whose free sites
+would then hold less decap. The estimate's low idle term is not the cause
+either: with the tile's idle 318 pF doubled, more than the extracted wire
+capacitance (about twice the LEF's) would add, the tile would read
+69.5 mV. Closing the tile needs less charge
+there (the engines' clock enables, in the RTL) or capacitance that is not
+in the rows; neither was tried in release 1.2.
+
 Power
 -----
 
