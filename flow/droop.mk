@@ -43,7 +43,7 @@ check-droop: $(DECAP_TABLE)
 	status=$$?; cat $(DROOP_LOG); \
 	[ $$status -eq 0 ] && grep -q "^droop: PASS" $(DROOP_LOG)
 
-# what draws the charge of each tile: a report beside the estimate, no check
+# what draws each tile's charge, a report beside the estimate
 TILE_POWER_LOG ?= $(DROOP_DIR)/tile_power.log
 tile-power:
 	@mkdir -p $(dir $(TILE_POWER_LOG))

@@ -1,12 +1,3 @@
-"""Charge of one clock cycle in each tile of the droop estimate, by kind of
-cell, with the registers of the worst tile by unit.
-
-It reads the layout and the power table as scripts/check_droop.py does and
-places charge by the same rules (a cell at its centre, an SRAM over its
-supply pins), so its tile totals equal the estimate's. It prints a report
-and judges nothing; it fails when an input is missing or not understood.
-"""
-
 import argparse
 import sys
 from collections import defaultdict
@@ -68,6 +59,7 @@ def main():
         if unplaced:
             problems.add(f"{len(unplaced)} instances of the power table are not in the layout: {', '.join(unplaced[:5])}")
 
+        # charge placed as the droop estimate places it, so the tile totals match
         register_units = defaultdict(lambda: defaultdict(lambda: [0, 0.0]))
         for name in sorted(members):
             master, x, y, orient = components[name]
