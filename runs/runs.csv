@@ -46,3 +46,5 @@ drc_full_1_2,10fa2fa,DRC extra rules (six threads),,,,,0,,4664233,release 1.2's 
 handoff_1_2,10fa2fa,hand-off views,0.365,,0.107,,,,4664233,make handoff and check-handoff PASS on release 1.2's layout; spare list read back; both SPEF corners equal to the sign-off's parasitics; see release_1_2.rst
 droop_bad_input_1_2,892662c,droop estimate,,,,,,,4664233,release 1.2's layout with tile (2 0)'s 25965 decap cells taken out: tile 125.2 mV against 31.8; the check fails as it must; see release_1_2.rst
 release_1_2,892662c,sign-off (release run),0.364,0.000,0.107,,0,103007,4664233,signoff run --release: SIGNOFF PASS cangw_r12 (31 checks; lock frozen goals record among them); release 1.2; see release_1_2.rst
+tile_power_1_2,39b9cb8,charge by tile (report),,,,,,103007,4664233,make r12-tile-power on release 1.2's final layout and the power run of the clean make signoff of 10fa2fa: tile (1 0) 93.16 pC; clock tree and registers 86% and the engines' registers half; shares of charge and capacitance 1.72 to 1; a power table of another layout fails it; see r12_layout.rst (What draws it)
+ci_af27e9a,af27e9a,make ci (clean clone),,,,,,,,.ci/run PASS in 15 min 39 s with an empty HOME; the ten testbench runs took 49 s (bench-time stays open)
