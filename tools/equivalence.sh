@@ -65,5 +65,12 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB
 
+# A netlist whose clock gates differ from the reference's, such as a later
+# release's tighter gates against released RTL, is proved with library clock
+# gates taken as enables (EQUIVALENCE_CLOCK_GATES=as_enables).
+if [ -n "${EQUIVALENCE_CLOCK_GATES-}" ]; then
+  echo "clock_gates: $EQUIVALENCE_CLOCK_GATES" >> "$folder/job.yaml"
+fi
+
 cd "$folder"
 eqcheck --config job.yaml
