@@ -45,10 +45,11 @@ check-droop: $(DECAP_TABLE)
 
 # what draws each tile's charge, a report beside the estimate
 TILE_POWER_LOG ?= $(DROOP_DIR)/tile_power.log
+TILE_POWER_ARGS ?= --all-tiles --units 10
 tile-power:
 	@mkdir -p $(dir $(TILE_POWER_LOG))
 	@python3 scripts/tile_power.py --def $(FINAL_DEF) --power $(POWER_TABLE) --lef $(DROOP_LEFS) \
-	  --liberty $(DROOP_LIBERTY) --tile $(DROOP_TILE_UM) --volts $(DROOP_VOLTS) --period $(DROOP_PERIOD_NS) \
+	  --liberty $(DROOP_LIBERTY) --tile $(DROOP_TILE_UM) --volts $(DROOP_VOLTS) --period $(DROOP_PERIOD_NS) $(TILE_POWER_ARGS) \
 	  > $(TILE_POWER_LOG) 2>&1; status=$$?; cat $(TILE_POWER_LOG); exit $$status
 
 # the power run alone, for a build whose sign-off run is not at hand

@@ -9,6 +9,8 @@ SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 NETLIST_MODELS = $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v \
 	$(foreach macro,$(MACRO_MASTERS),$(SRAM_MODELS)/$(macro).v) \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+# register groups that stay on a free clock, with their reasons
+FREE_CLOCK_LIST ?= scripts/free_clock_registers.txt
 OWN_CHECKS = check-clock-gating mutant-proofs check-scan check-reset check-sleep-wake check-insertion check-domains check-tm2 check-antenna-diodes check-taps
 
 .PHONY: release-1.0-signoff own-checks mutant-proofs release-1.0-drc-full routed-picture $(OWN_CHECKS)
@@ -44,7 +46,7 @@ check-scan:
 # clock, and each gate's place among its registers
 check-clock-gating:
 	@mkdir -p $(CHECK_DIR)
-	@python3 scripts/check_clock_gating.py $(FINAL_NETLIST) scripts/free_clock_registers.txt > $(CHECK_DIR)/clock_gating.log 2>&1; \
+	@python3 scripts/check_clock_gating.py $(FINAL_NETLIST) $(FREE_CLOCK_LIST) > $(CHECK_DIR)/clock_gating.log 2>&1; \
 	status=$$?; grep -E "^(all|clock gates|FAIL|figures|clock gating)" $(CHECK_DIR)/clock_gating.log | tail -40; \
 	[ $$status -eq 0 ] && grep -q "clock gating: PASS" $(CHECK_DIR)/clock_gating.log
 	@python3 scripts/check_gate_placement.py $(FINAL_DEF) $(FINAL_NETLIST) > $(CHECK_DIR)/gate_placement.log 2>&1; \

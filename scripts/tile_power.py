@@ -20,9 +20,15 @@ def kind_of(name, master, macro):
     return "other logic"
 
 
+# The front ends sit under the engine that serves their channels, so an
+# engine's own registers and its front ends are told apart.
 def unit_of(name):
-    top = name.split(".", 1)[0]
-    return top if top != name else "top level"
+    parts = name.replace("\\", "").split(".")
+    if len(parts) == 1:
+        return "top level"
+    if parts[0].startswith("g_engine[") and len(parts) > 2:
+        return parts[0] + (".front ends" if parts[1].startswith("g_context") else "." + parts[1])
+    return parts[0]
 
 
 def main():
@@ -35,7 +41,8 @@ def main():
     parser.add_argument("--volts", type=float, required=True)
     parser.add_argument("--period", type=float, required=True, help="clock period in ns")
     parser.add_argument("--rail", default="VDD_SW")
-    parser.add_argument("--units", type=int, default=8, help="units listed for the worst tile")
+    parser.add_argument("--units", type=int, default=8, help="units listed for each tile")
+    parser.add_argument("--all-tiles", action="store_true", help="list the units of every tile, not the worst alone")
     arguments = parser.parse_args()
 
     problems = droop.Problems()
@@ -111,14 +118,15 @@ def main():
           + f"{rail_total * 1e12:10.2f}")
 
     worst = max(totals, key=totals.get)
-    print(f"tile power: registers of tile {worst} by unit (count, pC, fC a register)")
-    units = sorted(register_units[worst].items(), key=lambda item: -item[1][1])
-    for unit, (count, charge) in units[:arguments.units]:
-        print(f"  {unit:24}{count:7}{charge * 1e12:9.2f}{charge / count * 1e15:9.1f}")
-    rest = units[arguments.units:]
-    if rest:
-        print(f"  {'the other ' + str(len(rest)) + ' units':24}{sum(c for _, (c, _) in rest):7}"
-              f"{sum(q for _, (_, q) in rest) * 1e12:9.2f}")
+    for tile in (sorted(totals) if arguments.all_tiles else [worst]):
+        print(f"tile power: registers of tile {tile} by unit (count, pC, fC a register)")
+        units = sorted(register_units[tile].items(), key=lambda item: -item[1][1])
+        for unit, (count, charge) in units[:arguments.units]:
+            print(f"  {unit:24}{count:7}{charge * 1e12:9.2f}{charge / count * 1e15:9.1f}")
+        rest = units[arguments.units:]
+        if rest:
+            print(f"  {'the other ' + str(len(rest)) + ' units':24}{sum(c for _, (c, _) in rest):7}"
+                  f"{sum(q for _, (_, q) in rest) * 1e12:9.2f}")
     print("tile power: done")
     return 0
 
