@@ -267,3 +267,67 @@ on them and balanced its counters.
      - minor
      - Wording.
      - none needed
+
+Review of the release 1.3 plan
+------------------------------
+
+The plan of release 1.3 (Specification, Power of release 1.3 and Spare
+cells; Microarchitecture, Clock gating) was read once more, before its RTL
+changes were taken into the patch, by one reviewer with no part in it who
+had the requirements, the plan and the changed sources. The reviewer
+worked late enables, scan shift through the gated spare flops and the new
+gates, reset, sleep and wake with the new enables, and a metal-only fix
+that clocks a spare flop, by hand from the RTL, the flow script and the
+slow Liberty, and ran no tool. No finding broke function, scan or reset.
+The reviewer found every narrowed gate covering its registers' loads and
+the one-hot turn registers following the stage counters from reset on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The spare saving scaled the tree that reaches the spare flops with
+       its sink count (16.4 pC), but the island gates stand where the
+       flops stood, so the tree keeps its wires and nearly all its
+       buffers. Only the flops' own clock charge and part of the leaf
+       load go, about 9 pC.
+     - minor
+     - The record gives the measured saving of the spare gates beside the
+       plan's, and the plan's total is read with it.
+     - the power run of release 1.3 (run record Release 1.3 power)
+   * - P2
+     - The bit-length enable of each front end runs from the profile
+       registers of ``can_regs`` through a profile select, an 8-bit sum and
+       an 8-bit compare, about 40 cells, against the plan's rule of enables
+       built from registers through a few gates. It has about 5.75 ns at
+       the slow corner, so it is expected to meet timing, but it is the
+       deepest enable.
+     - minor
+     - Kept, because it saves 1.7 pC a cycle where the flop-only enable
+       saves a tenth of it; its slack to the gate is read on the final
+       layout, and the Microarchitecture names it as the one deep enable.
+     - gating check of ``u_gate_quanta`` in the sign-off's timing
+       (run record Release 1.3 power)
+   * - P3
+     - The setup budget was written for equal clock arrival, but the 5%
+       derate also falls on the unshared part of the clock tree, about
+       0.2 ns at 3.0 ns of insertion with 2 ns unshared.
+     - minor
+     - The Budgets row names the clock-path derate.
+     - none needed
+   * - P4
+     - A spare flop that a fix clocks through its island's gate takes its
+       clock one gate delay (0.25 to 0.3 ns at the slow corner) after the
+       registers around it, because the tree balances the gate's clock
+       pin and not the flops behind it. Paths out of the flop lose that
+       much setup and paths into it need that much more hold.
+     - minor
+     - The Spare cells sections of the Specification and the Integration
+       notes give the skew, and a fix budgets it with the detour.
+     - none run: no metal-only fix has been made

@@ -848,15 +848,30 @@ reset term.
 ================== ===== ==========================================================
 Unit               Gates Gate opens on
 ================== ===== ==========================================================
-``can_engine``     14    each context (8): its turn in stage 1, 2 or 3 (the one-hot
-                         ``turn_q``), or a slot, read or head response addressed
-                         to it; each request payload (6): that request pending in
-                         any context
-``can_bittime``    2     bit timing and sample queue: a quantum end (the
+``can_engine``     46    each context (8) has five: its stage-1, stage-2 and
+                         stage-3 state, each on the context's turn in that stage
+                         (the one-hot ``s1_turn_q``, ``s2_turn_q``,
+                         ``s3_turn_q``); its request and response flags, on the
+                         stage-2 turn with a request pending, the stage-3 turn,
+                         or a slot, read or head response addressed to it; its
+                         descriptor, slot and byte registers, on a data bit at
+                         the stage-2 turn in a field that writes the descriptor,
+                         a head or slot load, a byte at the stage-3 turn or a
+                         read response; each request payload (6): the stage-2
+                         turn of a context with that request pending
+                         (release 1.2 has one gate a context, on its turn in
+                         any stage or a response, and 14 gates)
+``can_bittime``    6     bit timing and sample queue: a quantum end (the
                          prescaler's ``last_q``), a receive edge, an engine write
                          or a waiting sample, and once more to clear a disabled
                          channel; secondary sample point: its state active, or
-                         delay compensation on in phase segment 2
+                         delay compensation on in phase segment 2; transmit
+                         entries: an engine write, or a quantum end or receive
+                         edge in phase segment 2; shadow count: a data sample
+                         point, or a nominal quantum end while it runs; bit
+                         length: while it differs from the data profile's;
+                         delay offset: while the delay is measured or counted
+                         (release 1.2 has the first two)
 ``can_slots``      17    each row of sixteen counts: a release to one of its
                          slots, any host release or a count load; free count: the
                          search's last group
@@ -875,13 +890,15 @@ Unit               Gates Gate opens on
                          result indices: the last compare of a search; found
                          index; cancels: a table access or a pending cancel
                          (release 1.1 has no pending cancels, and 4 gates)
-``can_host_in``    2     header and data: the stream ready; slot: the slot wait
+``can_host_in``    3     header: the stream ready; data word: the stream ready in
+                         the payload state with a slot; slot: the slot wait
 ``can_host_out``   2     head: a head taken; output word: a head or a payload
                          response
-``can_regs``       28    each configuration register (26): a write to it, from a
+``can_regs``       29    each configuration register (26): a write to it, from a
                          decode registered with the request; table data and
                          command: a write or a table access; counters: a counted
-                         event or a write
+                         event or a write; counter increments: an event or an
+                         increment held (release 1.3)
 ``aon_regs``       6     each configuration register and the response: a write or
                          an access
 ``aon_ring_node``  4     packet fields: a captured byte; access; response buffer:
@@ -912,8 +929,8 @@ Spare cells stand in islands on a grid over the core and in a row in the
 always-on strip, with a mix taken from the block's own cell histogram. A
 spare gate has its inputs tied low and its output open. A spare flop has
 its data input tied low and its reset tied high, is clocked from a leaf
-of its domain's tree, and sits in a scan chain of its domain, where it
-adds one stage. Islands in the strip are part of ``u_aon`` and its
+of its domain's tree (from release 1.3, through its island's gate), and
+sits in a scan chain of its domain, where it adds one stage. Islands in the strip are part of ``u_aon`` and its
 supply. The Specification (Spare cells) derives the pitch and the mix,
 and the Integration notes (Spare cells) say how a fix in the metal layers
 uses them.
@@ -923,6 +940,10 @@ grid's drop is largest and then everywhere else, ahead of detailed
 routing. Those in the strip sit on ``VDD_AON``. The Specification
 (Supply decoupling) derives how much each rail needs.
 
-The spare flops stay on the free clock and are the only registers added
-to it. A clock gate with its enable tied off would hold them, but timing
-would then see them as unclocked in function.
+In release 1.2 the spare flops stay on the free clock and are the only
+registers added to it. A clock gate with its enable tied off would hold
+them, but timing would then see them as unclocked in function. From
+release 1.3 each island's spare flops sit behind a gate of the island,
+whose enable comes from an enable register that resets to 0, loads its
+tie-low and is clocked through that gate, so that it never opens in
+function (Specification, Spare cells).

@@ -840,15 +840,33 @@ Every spare input is tied low through a tie-low cell of its island, each
 serving at most eight pins (the kit's fanout limit), and every spare
 flop's reset is tied high through a tie-high cell. Outputs are left open.
 The spare gates, the tie cells and the tie nets are held from repair.
-Spare flops are clocked from the root of their domain's clock (``clk`` or
-``ring_clk``), so that the tree builder gives them leaves of its own
-tree, and their scan inputs and outputs are stitched into the chains of
-their domain with every other flop. They stay on the free clock. A clock
-gate with its enable tied off would keep them from drawing clock power,
-but timing would then see them unclocked in function, which the
-constraints checks refuse. The clock that they and their leaves draw is
-the largest part of the power that the spares cost (Spare cells and
-decoupling, in the run record of release 1.2).
+The spare flops join the scan chains of their domain with every other
+flop.
+
+In release 1.2 the spare flops are clocked from the root of their
+domain's clock (``clk`` or ``ring_clk``), so that the tree builder gives
+them leaves of its own tree. Their clock runs in every cycle with their
+data held, and they and their leaves draw 1.9 mW and about 1.8 mW of the
+tree (run record Release 1.2 layout, Power). A clock gate with its enable
+tied off would keep them from drawing clock power, but timing would then
+see them unclocked in function, which the constraints checks refuse.
+
+From release 1.3 each island has a clock gate of its own
+(``sg13g2_slgcp_1``, ``<island>.slgcp_0``) on the root of its domain's
+clock, with ``scan_en`` as its test enable, and the island's spare flops
+take their clock from it. The gate's enable comes from one more scan flop
+in the island, its enable register (``<island>.enable_0``). The enable
+register resets to 0 with its domain's reset, its data input is on the
+island's tie-low net, and it is clocked through the gate that it
+controls. It therefore never takes an edge in function, and the gate
+stays closed. Timing sees a register at the gate's enable and not a
+constant, so the spare flops are clocked in every mode, and the
+constraints checks pass with no exception for them. In scan shift
+``scan_en`` opens the gate, and the spare flops and the enable register
+shift as positions of their chain. The gate is placed by the flow beside
+its island, within a few microns of it. A gate adds one sink to the free
+clock for each island in place of three spare flops, 150 sinks in place
+of 435.
 
 An unused spare stays out of every functional path. Its inputs are
 constants, no gate reads its output, and a spare flop's output reaches
@@ -856,16 +874,156 @@ only the scan input of the next flop in its chain, which only
 ``scan_en`` selects.
 
 A fix connects a spare gate by moving its inputs from the tie net to the
-logic and taking its output to the load. A spare flop is already
-clocked. Its data input moves from the tie-low net to the logic, and its
-reset from the tie-high net to its domain's reset where the fix needs
-one. Its scan connection stays as it is.
+logic and taking its output to the load. To use a spare flop, a fix also
+moves the ``GATE`` pin of the island's clock gate from the enable
+register's output to the island's tie-high net, which always keeps one of
+its eight loads free for it. The gate is then open in every cycle, and the
+island's spare flops are clocked in every cycle as in release 1.2, but one
+gate delay later than the registers around them (0.25 to 0.3 ns at the
+slow corner), because the tree balances the gate's clock pin. A path out
+of the flop loses that much setup and a path into it needs that much more
+hold, which the fix budgets with its detour. The flop's data input
+moves from the tie-low net to the logic, and its reset from the tie-high
+net to its domain's reset where the fix needs one. Its scan connection
+stays as it is.
 
 The islands hold 2,310 spare cells (135 x 16 and 15 x 10) and 870 tie
-cells, 50,622 um2, about 3% of the placed cells and of their area. The share follows from the pitch, which timing sets, and
-from the island, which must hold one of each family that a fix needs and
+cells, 50,622 um2, about 3% of the placed cells and of their area. The
+gates and enable registers of release 1.3 add 300 cells and 14,152 um2.
+The share follows from the pitch, which timing sets, and from the island, which must hold one of each family that a fix needs and
 two or three of the most used. Halving the island would leave one
 inverter and one flop for a fix.
+
+Power of release 1.3
+--------------------
+
+Release 1.3 keeps release 1.2's function, ports, pins, outline, spare
+islands and decoupling, and takes out clock charge that loads nothing.
+Its target is at most 33.9 mW at the peak workload at the slow corner,
+release 1.1's figure, with the spare and decap cells in, and the droop
+estimate within 54 mV in every tile of every rail (Supply decoupling).
+The sign-off configuration of release 1.3 holds the power target as a
+goal on ``power_mw``.
+
+Release 1.2 draws 37.4 mW. Its tile power report (``make r12-tile-power``)
+gives each tile's charge of one cycle on ``VDD_SW`` against the charge
+that its capacitance holds at 54 mV:
+
+====== ============ ============== ================ ========
+Tile   Charge (pC)  Capacitance    Charge for       Droop
+                    (pF)           54 mV (pC)       (mV)
+====== ============ ============== ================ ========
+(0, 0) 38.9         722            39.0             53.9
+(1, 0) 93.2         1,023          55.2             91.0
+(2, 0) 30.7         966            52.2             31.8
+(0, 1) 18.9         508            27.4             37.2
+(1, 1) 63.3         1,105          59.7             57.3
+(2, 1) 10.2         495            26.7             20.6
+====== ============ ============== ================ ========
+
+Tile (c, r) is column c from the west and row r from the south. The
+clock tree and the registers draw 80% of the rail's charge. A register
+that is clocked with its data held draws about 19 fC a cycle, its share
+of a leaf clock buffer about 9.5 fC (76 fC for eight sinks), and a gate
+cell about 33 fC. The groups below draw far more than they load.
+
+Changes
+^^^^^^^
+
+Each change keeps every register's exact load condition in its data
+select and narrows only the gate in front of it. An enable is built from
+registers through a few gates, since a gate sits ahead of the last levels
+of the tree and its latch closes about 0.5 ns before a register's data
+would settle (Microarchitecture, Clock gating). Where the exact condition
+waits on another unit's ready, or on a deep decode, the enable is the
+nearest superset that comes from registers. Open rates are counted in the
+peak workload run.
+
+============================ ================================================= ==============
+Change                       Gate and enable                                   Expected saving
+============================ ================================================= ==============
+spare flops                  a gate per island whose enable register resets    16.4 pC
+                             closed (Spare cells)
+engine contexts              five gates for each context in place of one:      20.8 pC
+                             stage 1, 2 and 3 state on the context's turn in
+                             that stage, the request and response flags on
+                             the stage-2 turn with a request pending or the
+                             stage-3 turn or a response, and the descriptor,
+                             slot and byte registers on the cycles that load
+                             them; open 0.125, 0.125, 0.125, 0.21 and 0.006
+                             of the cycles against 0.38
+engine request payloads      each payload gate opens on the stage-2 turn of a  3.6 pC
+                             context whose request is pending, in place of
+                             any context's request pending; the write payload
+                             gate falls from 0.73 to 0.008
+front-end transmit entries   own gate on an engine write or a quantum end or   2.5 pC
+                             falling edge in phase segment 2
+front-end shadow count       own gate on a data sample point or a nominal      1.1 pC
+                             quantum end with the count running
+front-end bit length         own gate where the register differs from the      1.7 pC
+                             data profile's bit length
+front-end delay offset       own gate while the delay is measured or counted   1.7 pC
+host input data word         own gate in the payload state with a slot         1.8 pC
+status counter increments    own gate while an event or an increment is held   1.3 pC
+============================ ================================================= ==============
+
+The savings add up to 50.8 pC a cycle, 7.3 mW, from the tile power report
+of release 1.2 and the open rates: the target of 33.9 mW is met with
+about 3.8 mW in hand. The engine contexts need three one-hot turn
+registers in place of one, 16 more flops in each engine, which the figure
+counts. Each front end gains four gates. The prescaler counters of the
+front ends count in every cycle while their channel is enabled, and the
+accumulator's value at a restart depends on its history, so they stay on
+the free clock. The sort unit's capture and pipeline registers load in
+every cycle, and the filter's result registers load on the copy unit's
+take, which settles too late for an enable; they stay as they are.
+
+Expected charge by tile
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The spare saving falls on every tile, 2.0 to 3.3 pC each. The engines'
+saving falls where their registers are, the front ends' where the front
+ends are. With release 1.2's placement, the savings would leave these
+tiles (pC):
+
+====== ======== ====== ======= ========== ===== ======== ========== ========
+Tile   Release  Spares Engines Front ends Host  Counters Expected   For
+       1.2                                                          54 mV
+====== ======== ====== ======= ========== ===== ======== ========== ========
+(0, 0) 38.9     -3.0   -0.1    -2.0             -0.8     33.0       39.0
+(1, 0) 93.2     -2.9   -7.7    -4.9             -0.4     77.2       55.2
+(2, 0) 30.7     -2.9   -3.5                              24.3       52.2
+(0, 1) 18.9     -2.0   -2.3                              14.6       27.4
+(1, 1) 63.3     -3.3   -10.8          -1.8      -0.1     47.3       59.7
+(2, 1) 10.2     -2.3                                     7.9        26.7
+====== ======== ====== ======= ========== ===== ======== ========== ========
+
+The savings alone leave the south half of the central column 22 pC over
+its limit. Decap cells cannot close it, since its free sites hold about
+90 pF more than release 1.2's decap (Supply decoupling). Charge is
+therefore moved by placement. The front ends of the odd channels (902
+registers in that tile in release 1.2, 21.6 pC, about 18 pC after their
+saving, and about 24 pC with their logic and clock leaves) stand in a
+region east of the central column, inside the south-east tile, which has
+28 pC to spare. Their receive and transmit pins lie between x = 947 and
+1,761 um, so the region starts at 1,770 um, next to them. Release 1.2 placed engine 0 mostly
+in the north central tile (1,285 of its registers). With the odd front
+ends moved, a trial layout showed the placer pulling engine 0 into the
+freed room of the south tile, 1,187 of its registers and 10.5 pC, so engine
+0 is held in a region north of the tile, inside the north central tile,
+whose expected charge leaves 12 pC to spare. The engine's region is wider than the
+tile's column, since a first box of 850 x 450 um packed the engine's
+multiplexers so densely that global routing overflowed. Both regions are
+inclusive, so other cells share them. The regions are:
+
+================ ===================================== ========================
+Region           Cells                                 Box (um)
+================ ===================================== ========================
+``front_east``   the front ends of the odd channels    (1,770, 60) to
+                 (``g_engine[1].g_context[*]``)        (2,300, 500)
+``engine_north`` engine 0 (``g_engine[0].u_engine``)   (700, 900) to
+                                                       (1,950, 1,600)
+================ ===================================== ========================
 
 Budgets
 -------
@@ -875,7 +1033,10 @@ Item                         Target                               Derivation and
 ============================ ==================================== ==============================================
 Setup, ``clk``               7.5 ns, 225 ps uncertainty, 5% OCV   7.5 - 0.225 = 7.275 ns, or 7.275 / 1.05 =
                                                                   6.93 ns of late-derated path at equal clock
-                                                                  arrival. Sign-off, slow and fast corners.
+                                                                  arrival. The derate also falls on the
+                                                                  unshared part of the clock tree, about
+                                                                  0.2 ns at 3.0 ns of insertion with 2 ns
+                                                                  unshared. Sign-off, slow and fast corners.
 Setup, ``ring_clk``          20 ns, same margins                  Sign-off, slow and fast corners.
 Hold                         50 ps uncertainty, 5% OCV            Sign-off, slow and fast corners.
 SRAM read path               5.2 to 5.4 ns access                 The macro clock pins are balanced with the
