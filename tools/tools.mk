@@ -12,6 +12,10 @@ LAYOUT_VERSION = $(LAYOUT_EXE) -version
 EQUIVALENCE = bash tools/equivalence.sh
 EQUIVALENCE_VERSION = eqcheck --version
 
+# equivalence of new RTL with released RTL, unit by unit: folder, released
+# and new RTL folders
+EQUIVALENCE_UNITS = bash tools/equivalence_units.sh
+
 SIMULATOR_VERSION = poppy --version
 
 # four-state simulation: top module, then sources and plusargs; the kit's cell
