@@ -1,0 +1,115 @@
+# Release 1.3: release 1.2's function with tighter clock gates, from the
+# released RTL with the patches of releases 1.1, 1.2 and 1.3 applied to a
+# copy, laid out again in a build folder of its own with release 1.0's pins
+# and outline and release 1.2's stages.
+R13_BUILD = build/r13
+R13_SOURCE = $(R13_BUILD)/src
+R13_PATCHES = eco/eco1.patch eco/r12.patch eco/r13.patch
+R13_RTL = $(patsubst rtl/%,$(R13_SOURCE)/rtl/%,$(DESIGN_RTL))
+R13_THREADS = 4
+R13_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk FLOW_BUILD=$(R13_BUILD) FLOW_CONFIG=flow/r13_config.mk FLOW_THREADS=$(R13_THREADS) \
+	FLOW_SETTINGS="flow/config.mk flow/r12_config.mk flow/r13_config.mk" \
+	PLACE_SCRIPTS="flow/r13_place.tcl flow/r13_spares.tcl flow/r13_regions.tcl flow/r12_pins.tcl $(R12_RELEASED_PINS)" \
+	ROUTE_SCRIPTS=flow/decap.tcl FINAL_SCRIPTS=flow/r12_fill.tcl DESIGN_RTL="$(R13_RTL)" \
+	FREE_CLOCK_LIST=scripts/r13_free_clock_registers.txt SPARE_ARGS=--island-gates
+
+.PHONY: r13-source r13-synth r13-floorplan r13-place r13-cts r13-grt r13-route r13-final
+.PHONY: r13-check-placed r13-equivalence-placed r13-early r13-equivalence-released
+
+# The copy is replaced only when its content changes, since other runs may
+# be reading it.
+r13-source:
+	@rm -rf $(R13_SOURCE).new && mkdir -p $(R13_SOURCE).new
+	@cp -r rtl tb model $(R13_SOURCE).new/
+	@for patch in $(R13_PATCHES); do \
+	  patch -s -d $(R13_SOURCE).new -p1 < $$patch || { echo "r13: $$patch does not apply"; exit 1; }; \
+	done
+	@if diff -rq $(R13_SOURCE).new $(R13_SOURCE) > /dev/null 2>&1; then \
+	  rm -rf $(R13_SOURCE).new; \
+	else \
+	  rm -rf $(R13_SOURCE) && mv $(R13_SOURCE).new $(R13_SOURCE); \
+	fi
+	@echo "r13: $(R13_PATCHES) applied to a copy in $(R13_SOURCE)"
+
+r13-synth r13-floorplan: r13-source
+	$(R13_FLOW) $(patsubst r13-%,%,$@)
+
+r13-place r13-cts r13-grt r13-route r13-final: r13-source r12-released-pins
+	$(R13_FLOW) $(patsubst r13-%,%,$@)
+
+r13-check-placed r13-equivalence-placed: r13-source r12-released-pins
+	$(R13_FLOW) $(patsubst r13-%,%,$@)
+
+r13-early: r13-place
+	signoff run signoff/cangw_r13.toml --early $(R13_BUILD)/stages/3_place.def
+
+# Release 1.3's RTL against release 1.2's, unit by unit, with clock gates
+# taken as enables, so that the tighter gates are proved to change no
+# register's next state.
+r13-equivalence-released: r12-source r13-source
+	$(EQUIVALENCE_UNITS) $(R13_BUILD)/equivalence_released $(R12_SOURCE)/rtl $(R13_SOURCE)/rtl
+
+# the testbench, the re-sort testbench and the worst-case runs of frame ends
+# on release 1.3's sources
+.PHONY: r13-sort-latency r13-worst-case
+r13-sort-latency: r13-source
+	$(MAKE) --no-print-directory -f Makefile sort-latency SORT_BUILD=$(R13_BUILD)/sort \
+	  SORT_SOURCES="$(patsubst rtl/%,$(R13_SOURCE)/rtl/%,$(SORT_SOURCES))"
+
+r13-worst-case:
+	$(MAKE) --no-print-directory -f Makefile worst-case R12_WORST=$(R13_BUILD)/worst \
+	  R12_WORST_PATCHES="eco/eco1.patch eco/r12.patch eco/r12_worst.patch eco/r13.patch"
+
+# The project's own checks on release 1.3's final layout. The mutant proofs
+# belong to the released RTL, which the patches leave as it is for them.
+R13_SIGNOFF_CONFIG = signoff/cangw_r13.toml
+R13_SIGNOFF_OUT = $(R13_BUILD)/signoff
+R13_CHECKS = $(filter-out mutant-proofs,$(OWN_CHECKS))
+.PHONY: r13-checks r13-signoff r13-views r13-check-views r13-drc-full r13-tile-power
+
+r13-checks: r13-final
+	@status=0; \
+	for check in $(R13_CHECKS); do \
+	  $(R13_FLOW) SIGNOFF_CONFIG=$(R13_SIGNOFF_CONFIG) $$check || { echo "$$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
+# Own checks, worst-case runs, re-sort testbench and mutant proofs, then the
+# sign-off run, whose power run the droop estimate reads.
+r13-signoff: r13-final
+	@status=0; \
+	$(MAKE) --no-print-directory -f Makefile r13-checks || status=1; \
+	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_BUILD=$(R13_BUILD) mutant-proofs || status=1; \
+	$(MAKE) --no-print-directory -f Makefile r13-worst-case || status=1; \
+	$(MAKE) --no-print-directory -f Makefile r13-sort-latency || status=1; \
+	$(MAKE) --no-print-directory -f Makefile r13-equivalence-released || status=1; \
+	signoff run $(R13_SIGNOFF_CONFIG) -D build=$(R13_BUILD) --out $(R13_SIGNOFF_OUT) -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(R13_FLOW) SIGNOFF_OUT=$(R13_SIGNOFF_OUT) DROOP_DIR=$(R13_BUILD)/droop check-droop || status=1; \
+	$(R13_FLOW) SIGNOFF_OUT=$(R13_SIGNOFF_OUT) DROOP_DIR=$(R13_BUILD)/droop tile-power || status=1; \
+	exit $$status
+
+# what draws the charge of each tile, on the final layout and the power run
+# of the last r13-signoff
+r13-tile-power:
+	$(R13_FLOW) SIGNOFF_OUT=$(R13_SIGNOFF_OUT) DROOP_DIR=$(R13_BUILD)/droop tile-power
+
+# hand-off views of release 1.3, read back against its sign-off run
+r13-views: r13-final
+	$(R13_FLOW) -o final SIGNOFF_CONFIG=$(R13_SIGNOFF_CONFIG) SIGNOFF_OUT=$(R13_SIGNOFF_OUT) views
+
+r13-check-views:
+	$(R13_FLOW) -o final SIGNOFF_CONFIG=$(R13_SIGNOFF_CONFIG) SIGNOFF_OUT=$(R13_SIGNOFF_OUT) check-views
+
+# the kit's full deck, extra rules included, on release 1.3's final layout
+R13_DRC_FULL_OUT = $(R13_BUILD)/signoff_drc_full
+r13-drc-full: r13-final
+	sed -e 's/^extra_rules = false/extra_rules = true/' -e 's/^design = /patience = 4\ndesign = /' \
+	  $(R13_SIGNOFF_CONFIG) > $(R13_BUILD)/cangw_r13_drc_full.toml
+	grep -q "^extra_rules = true" $(R13_BUILD)/cangw_r13_drc_full.toml
+	signoff run $(R13_BUILD)/cangw_r13_drc_full.toml -D build=$(R13_BUILD) --only drc --out $(R13_DRC_FULL_OUT) -j $(FLOW_THREADS)
+
+# spare islands, their gates and the decap cells over the final layout
+.PHONY: r13-picture
+r13-picture: r13-final
+	mkdir -p runs
+	$(PICTURE) --def $(R13_BUILD)/stages/6_final.def --spares runs/r13_spares.png
