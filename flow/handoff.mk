@@ -4,6 +4,9 @@ HANDOFF_WORK = $(HANDOFF_DIR)/work
 FINAL_DB = $(ORFS_RESULTS)/6_final.odb
 HANDOFF_MODES = func sleep shift
 
+# --island-gates where each spare island has a clock gate and enable register
+SPARE_ARGS ?=
+
 # Parasitics are extracted by OpenROAD from the final DEF, once for each
 # corner. The router's own extraction is a different engine, and the flow's
 # database holds the estimate's via resistances, a tenth of the technology
@@ -52,7 +55,7 @@ views: final
 	    $(LAYOUT) -threads $(FLOW_THREADS) flow/handoff_model.tcl > $(HANDOFF_WORK)/model_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/model_$$corner.log; exit 1; }; \
 	done
-	@python3 scripts/spare_list.py --def $(FINAL_DEF) $(foreach lef,$(PICTURE_LEFS),--lef $(lef)) --out $(HANDOFF_DIR)/cangw_spares.csv \
+	@python3 scripts/spare_list.py $(SPARE_ARGS) --def $(FINAL_DEF) $(foreach lef,$(PICTURE_LEFS),--lef $(lef)) --out $(HANDOFF_DIR)/cangw_spares.csv \
 	  > $(HANDOFF_WORK)/spares.log 2>&1 || { cat $(HANDOFF_WORK)/spares.log; exit 1; }
 	@cat $(HANDOFF_WORK)/spares.log
 	ls -l $(HANDOFF_DIR)
@@ -62,7 +65,7 @@ views: final
 # netlist, and each SPEF corner against the parasitics of the sign-off run in
 # SIGNOFF_OUT
 check-views:
-	@python3 scripts/check_handoff.py $(HANDOFF_DIR) $(FINAL_DEF) $(SIGNOFF_CONFIG) "$(TIMER)" $(FINAL_DB) $(SIGNOFF_OUT) \
+	@python3 scripts/check_handoff.py $(SPARE_ARGS) $(HANDOFF_DIR) $(FINAL_DEF) $(SIGNOFF_CONFIG) "$(TIMER)" $(FINAL_DB) $(SIGNOFF_OUT) \
 	  > $(FLOW_BUILD)/handoff_check.log 2>&1; \
 	status=$$?; cat $(FLOW_BUILD)/handoff_check.log; \
 	[ $$status -eq 0 ] && tail -1 $(FLOW_BUILD)/handoff_check.log | grep -q "handoff views: PASS"

@@ -1,3 +1,4 @@
+import argparse
 import csv
 import json
 import os
@@ -354,10 +355,15 @@ SPARE_COLUMNS = ["instance", "cell", "kind", "x_um", "y_um", "orient", "domain",
                  "clock_leaf", "leaf_distance_um", "nearest_leaf", "nearest_leaf_distance_um"]
 SPARE_SUPPLIES = ("VDD_SW", "VDD_AON")
 CLOCK_REPEATER = re.compile(r"^sg13g2_(buf|inv)_\d+$")
+CLOCK_BUFFER = re.compile(r"^sg13g2_buf_\d+$")
+HOLD_CELL = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
+TRACED_CELL = re.compile(r"^sg13g2_(buf_\d+|inv_\d+|dlygate\w+)$")
+OUTPUT_PINS = ("X", "Y", "Q", "GCLK", "L_LO", "L_HI")
 
 
 # placed cells, the supply of each VDD pin, and the pins of the named cells
-def read_layout_cells(def_path, wanted):
+# and of the cells whose master matches through
+def read_layout_cells(def_path, wanted, through=None):
     cells, supply, pins = {}, {}, defaultdict(dict)
     units = None
     declared = None
@@ -396,7 +402,8 @@ def read_layout_cells(def_path, wanted):
                 inst = inst.replace("\\", "")
                 if section == "SPECIALNETS" and net in SPARE_SUPPLIES and pin == "VDD":
                     supply[inst] = net
-                elif section == "NETS" and (inst in wanted or SPARE_NAME.match(inst)):
+                elif section == "NETS" and (inst in wanted or SPARE_NAME.match(inst)
+                                            or through and through.match(cells.get(inst, ("",))[0])):
                     pins[inst][pin] = net
             if "+" in stripped or ";" in stripped:
                 collecting = False
@@ -405,16 +412,32 @@ def read_layout_cells(def_path, wanted):
     return cells, supply, pins
 
 
-# pins of the named cells in a netlist written by the layout tool
-def read_netlist_pins(netlist_path, wanted):
-    pins = {}
+# pins and masters of the named cells, and of the cells whose master matches
+# through, in a netlist written by the layout tool
+def read_netlist_pins(netlist_path, wanted, through=None):
+    pins, masters = {}, {}
     text = Path(netlist_path).read_text()
-    for match in re.finditer(r"^\s*sg13g2_\w+\s+(\\\S+|\S+)\s*\((.*?)\);", text, re.MULTILINE | re.DOTALL):
-        name = match.group(1).lstrip("\\")
-        if name in wanted:
+    for match in re.finditer(r"^\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", text, re.MULTILINE | re.DOTALL):
+        name = match.group(2).lstrip("\\")
+        if name in wanted or through and through.match(match.group(1)):
+            masters[name] = match.group(1)
             pins[name] = {pin: net.strip().lstrip("\\")
-                          for pin, net in re.findall(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)", match.group(2))}
-    return pins
+                          for pin, net in re.findall(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)", match.group(3))}
+    return pins, masters
+
+
+def net_drivers(pins):
+    return {net: inst for inst, found in pins.items() for pin, net in found.items() if pin in OUTPUT_PINS}
+
+
+# the cell at the head of the chain of matching repeaters that drives a net
+def source_cell(net, pins, drivers, masters, through):
+    for _ in range(64):
+        inst = drivers.get(net)
+        if inst is None or not through.match(masters.get(inst, "")):
+            return inst
+        net = pins[inst].get("A")
+    return None
 
 
 def read_spare_list(path, failures):
@@ -443,12 +466,13 @@ def read_spare_list(path, failures):
     return rows
 
 
-def check_spares(handoff, def_path, netlist_path):
+def check_spares(handoff, def_path, netlist_path, island_gates=False):
     failures = []
     listed = handoff / f"{DESIGN}_spares.csv"
     rows = read_spare_list(listed, failures) if listed.exists() else {}
     leaves = {row["clock_leaf"] for row in rows.values() if row["clock_leaf"]}
-    cells, supply, pins = read_layout_cells(def_path, set(rows) | leaves)
+    through = TRACED_CELL if island_gates else None
+    cells, supply, pins = read_layout_cells(def_path, set(rows) | leaves, through)
     spares = {name for name, place in cells.items() if SPARE_NAME.match(name) and place[0].startswith("sg13g2_")}
     if not spares and not listed.exists():
         print("handoff: the layout has no spare cells and the hand-off no spare list")
@@ -456,9 +480,16 @@ def check_spares(handoff, def_path, netlist_path):
     if not listed.exists():
         return [f"the layout has {len(spares)} spare cells and the spare list {listed} is missing"]
 
-    netlist_pins = read_netlist_pins(netlist_path, spares | leaves) if netlist_path.exists() else None
-    if netlist_pins is None:
+    netlist_pins = netlist_masters = None
+    if netlist_path.exists():
+        netlist_pins, netlist_masters = read_netlist_pins(netlist_path, spares | leaves, through)
+    else:
         failures.append(f"netlist {netlist_path} is missing, so no clock leaf is checked in it")
+    sources = [("layout", pins, {name: place[0] for name, place in cells.items()})]
+    if netlist_pins is not None:
+        sources.append(("netlist", netlist_pins, netlist_masters))
+    sources = [(source, found, net_drivers(found), masters) for source, found, masters in sources]
+    clocked = ("flop", "enable", "clock_gate") if island_gates else ("flop",)
 
     missing = sorted(spares - set(rows))
     extra = sorted(set(rows) - spares)
@@ -477,18 +508,51 @@ def check_spares(handoff, def_path, netlist_path):
         if row["domain"] != supply.get(name):
             failures.append(f"{name} is in {row['domain'] or 'no domain'} in the list and its VDD pin "
                             f"is on {supply.get(name, 'no supply')} in the layout")
+        island, family = name.rsplit(".", 1)
+        expected = {"slgcp": "clock_gate", "enable": "enable"}.get(family.rsplit("_", 1)[0], row["kind"])
+        if island_gates and row["kind"] != expected:
+            failures.append(f"{name} is listed as {row['kind']}, not {expected}")
         if "CLK" not in pins[name]:
-            if row["kind"] == "flop" or row["clock_leaf"]:
+            if row["kind"] in clocked or row["clock_leaf"]:
                 failures.append(f"{name} has a clock leaf in the list and no CLK pin in the layout")
             continue
-        if row["kind"] != "flop" or not row["clock_leaf"]:
+        if row["kind"] not in clocked or not row["clock_leaf"]:
             failures.append(f"{name} has a CLK pin and no clock leaf in the list")
             continue
 
+        # spare flops and enable registers behind their own island's gate
+        if row["kind"] in ("flop", "enable") and island_gates:
+            gate = f"{island}.slgcp_0"
+            if row["clock_leaf"] != gate:
+                failures.append(f"{name}: the list gives {row['clock_leaf']} as its clock, not its island's gate {gate}")
+            for source, found, drivers, masters in sources:
+                clock_net = found.get(name, {}).get("CLK")
+                head = source_cell(clock_net, found, drivers, masters, CLOCK_BUFFER)
+                if head != gate:
+                    failures.append(f"{name}: CLK net {clock_net} is not driven from its island's gate {gate} "
+                                    f"in the {source} (traced to {head or 'no cell'})")
+                if row["kind"] == "enable":
+                    data_net = found.get(name, {}).get("D")
+                    tie = drivers.get(data_net)
+                    if tie is None or masters.get(tie) != "sg13g2_tielo" or not tie.startswith(f"{island}.tielo_"):
+                        failures.append(f"{name}: D net {data_net} is not the tie-low of its island in the {source} "
+                                        f"(driver {tie})")
+            continue
+
+        # hold repair may put buffers or delay cells between the enable
+        # register and its gate, never an inverter
+        if row["kind"] == "clock_gate":
+            enable = f"{island}.enable_0"
+            for source, found, drivers, masters in sources:
+                gate_net = found.get(name, {}).get("GATE")
+                head = source_cell(gate_net, found, drivers, masters, HOLD_CELL)
+                if head != enable:
+                    failures.append(f"{name}: GATE net {gate_net} is not driven from its island's enable register "
+                                    f"{enable} in the {source} (traced to {head or 'no cell'})")
+
         # the leaf must be a buffer or inverter whose output is the flop's clock net
         leaf = row["clock_leaf"]
-        sources = [("layout", pins)] + ([("netlist", netlist_pins)] if netlist_pins is not None else [])
-        for source, found in sources:
+        for source, found, _, _ in sources:
             clock_net = found.get(name, {}).get("CLK")
             output = {net for pin, net in found.get(leaf, {}).items() if pin in ("X", "Y")}
             if clock_net is None or clock_net not in output:
@@ -498,12 +562,24 @@ def check_spares(handoff, def_path, netlist_path):
         if row["nearest_leaf"] and row["nearest_leaf"] not in cells:
             failures.append(f"{name}: the nearest leaf {row['nearest_leaf']} is not a cell of the layout")
 
+    if island_gates:
+        kinds = defaultdict(list)
+        for name in spares:
+            kinds[name.rsplit(".", 1)[0]].append(rows.get(name, {}).get("kind"))
+        for island, found in sorted(kinds.items()):
+            if found.count("clock_gate") != 1 or found.count("enable") != 1:
+                failures.append(f"{island} has {found.count('clock_gate')} clock gates and {found.count('enable')} "
+                                f"enable registers in the list, not one of each")
+
     flops = sum(1 for row in rows.values() if row["kind"] == "flop")
-    print(f"handoff: {listed.name} has {len(rows)} rows ({flops} flops), the layout {len(spares)} spare and tie cells")
+    gated = ""
+    if island_gates:
+        gated = f", {sum(1 for row in rows.values() if row['kind'] == 'clock_gate')} island gates"
+    print(f"handoff: {listed.name} has {len(rows)} rows ({flops} flops{gated}), the layout {len(spares)} spare and tie cells")
     return failures
 
 
-def main(handoff, def_path, config_path, timer, layout_db, signoff_run):
+def main(handoff, def_path, config_path, timer, layout_db, signoff_run, island_gates):
     handoff = Path(handoff)
     failures = []
     lef = handoff / f"{DESIGN}.lef"
@@ -511,7 +587,7 @@ def main(handoff, def_path, config_path, timer, layout_db, signoff_run):
         failures += check_abstract(lef, def_path, config_path)
     else:
         failures.append(f"abstract {lef} is missing")
-    failures += check_spares(handoff, def_path, handoff / f"{DESIGN}.v")
+    failures += check_spares(handoff, def_path, handoff / f"{DESIGN}.v", island_gates)
     work = handoff / "check"
     work.mkdir(exist_ok=True)
     failures += check_timing(handoff, timer, dict(os.environ), work)
@@ -523,4 +599,8 @@ def main(handoff, def_path, config_path, timer, layout_db, signoff_run):
 
 
 if __name__ == "__main__":
-    sys.exit(main(*sys.argv[1:7]))
+    parser = argparse.ArgumentParser()
+    for name in ("handoff", "def_path", "config_path", "timer", "layout_db", "signoff_run"):
+        parser.add_argument(name)
+    parser.add_argument("--island-gates", action="store_true")
+    sys.exit(main(**vars(parser.parse_args())))

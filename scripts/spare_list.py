@@ -10,6 +10,9 @@ import numpy
 SPARE_NAME = re.compile(r"^(?P<island>(?:u_aon\.)?spare\.x\d+(?:_y\d+)?)\.(?P<family>[a-z0-9]+)_(?P<index>\d+)$")
 PHYSICAL = re.compile(r"^sg13g2_(fill|decap)_|tap", re.IGNORECASE)
 REPEATER = re.compile(r"^sg13g2_(buf|inv)_\d+$")
+CLOCK_BUFFER = re.compile(r"^sg13g2_buf_\d+$")
+HOLD_CELL = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
+TIE_LOW = "sg13g2_tielo"
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 CLOCKS = ("clk", "ring_clk")
 SUPPLIES = ("VDD_SW", "VDD_AON")
@@ -173,6 +176,10 @@ def spare_cells(layout, masters):
         family = match.group("family")
         if family in ("tielo", "tiehi"):
             kind = "tie"
+        elif family == "slgcp":
+            kind = "clock_gate"
+        elif family == "enable":
+            kind = "enable"
         elif "CLK" in masters[place[0]]["pins"]:
             kind = "flop"
         else:
@@ -192,6 +199,16 @@ def island_boxes(layout, masters, spares):
     return boxes
 
 
+# the cell at the head of the chain of matching repeaters that drives a net
+def source_cell(net, drivers, components, repeater_inputs, through):
+    for _ in range(64):
+        inst = drivers.get(net)
+        if inst not in repeater_inputs or not through.match(components[inst][0]):
+            return inst
+        net = repeater_inputs[inst]
+    return None
+
+
 def pins_by_instance(layout, names):
     found = defaultdict(dict)
     for net, pins in layout["nets"].items():
@@ -206,6 +223,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--island-gates", action="store_true")
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
@@ -223,6 +241,11 @@ def main():
     leaves, drivers = clock_leaves(layout, masters)
     boxes = island_boxes(layout, masters, spares)
     failures = []
+    if args.island_gates:
+        repeaters = {inst for inst in drivers.values() if HOLD_CELL.match(components[inst][0])}
+        repeater_inputs = {inst: found.get("A") for inst, found in pins_by_instance(layout, repeaters).items()}
+    elif any(spare["kind"] in ("clock_gate", "enable") for spare in spares.values()):
+        failures.append("the islands have clock gates and enable registers, which only --island-gates lists")
 
     # one row a cell, islands in name order
     rows = []
@@ -240,7 +263,30 @@ def main():
         row = {"instance": name, "cell": master, "kind": spare["kind"], "x_um": f"{x:.3f}", "y_um": f"{y:.3f}",
                "orient": orient, "domain": domain or "", "island": spare["island"], "tie_nets": " ".join(tie_nets),
                "clock_leaf": "", "leaf_distance_um": "", "nearest_leaf": "", "nearest_leaf_distance_um": ""}
-        if spare["kind"] == "flop":
+        if args.island_gates and spare["kind"] in ("flop", "enable"):
+            gate = f"{spare['island']}.slgcp_0"
+            clock_net = pins[name].get("CLK")
+            source = source_cell(clock_net, drivers, components, repeater_inputs, CLOCK_BUFFER)
+            if source != gate:
+                failures.append(f"{name}: CLK net {clock_net} is not driven from its island's gate {gate} (traced to {source or 'no cell'})")
+            else:
+                row["clock_leaf"] = gate
+                row["leaf_distance_um"] = f"{manhattan(centre(masters, components[name]), centre(masters, components[gate])):.1f}"
+        if args.island_gates and spare["kind"] == "enable":
+            data_net = pins[name].get("D")
+            tie = drivers.get(data_net)
+            if tie is None or components[tie][0] != TIE_LOW or spares.get(tie, {}).get("island") != spare["island"]:
+                failures.append(f"{name}: D net {data_net} is not the tie-low of its island (driver {tie})")
+
+        # hold repair may put buffers or delay cells between the enable
+        # register and its gate, never an inverter
+        if args.island_gates and spare["kind"] == "clock_gate":
+            enable = f"{spare['island']}.enable_0"
+            gate_net = pins[name].get("GATE")
+            source = source_cell(gate_net, drivers, components, repeater_inputs, HOLD_CELL)
+            if source != enable:
+                failures.append(f"{name}: GATE net {gate_net} is not driven from its island's enable register {enable} (traced to {source or 'no cell'})")
+        if spare["kind"] == ("clock_gate" if args.island_gates else "flop"):
             clock_net = pins[name].get("CLK")
             leaf = drivers.get(clock_net)
             if leaf not in leaves:
@@ -255,6 +301,11 @@ def main():
                     row["nearest_leaf"] = nearest
                     row["nearest_leaf_distance_um"] = f"{manhattan(here, centre(masters, components[nearest])):.1f}"
         rows.append(row)
+    if args.island_gates:
+        for island in sorted(boxes):
+            kinds = Counter(row["kind"] for row in rows if row["island"] == island)
+            if kinds["clock_gate"] != 1 or kinds["enable"] != 1:
+                failures.append(f"{island} has {kinds['clock_gate']} clock gates and {kinds['enable']} enable registers, not one of each")
     if failures:
         for failure in failures:
             print(f"spare list: {failure}")
@@ -285,9 +336,11 @@ def main():
     placed = [name for name, place in components.items()
               if masters[place[0]]["class"] == "CORE" and not PHYSICAL.search(place[0])]
     placed_area = sum(area(name) for name in placed)
-    for kind in ("gate", "flop", "tie"):
+    kinds = ("gate", "flop", "tie") + (("clock_gate", "enable") if args.island_gates else ())
+    width = max(len(kind) for kind in kinds)
+    for kind in kinds:
         names = [row["instance"] for row in rows if row["kind"] == kind]
-        print(f"{kind:5s} cells: {len(names):5d}, {sum(area(name) for name in names):9.1f} um2")
+        print(f"{kind:{width}s} cells: {len(names):5d}, {sum(area(name) for name in names):9.1f} um2")
     spare_area = sum(area(row["instance"]) for row in rows)
     print(f"share of the placed cells (fill, decap and tap cells left out): {len(rows)} of {len(placed)} cells "
           f"({len(rows) / len(placed):.2%}), {spare_area:.1f} of {placed_area:.1f} um2 ({spare_area / placed_area:.2%})")
@@ -311,6 +364,21 @@ def main():
     missing = [name for name in placed if layout["supply"].get(name) not in SUPPLIES]
     if missing:
         print(f"placed cells on neither supply: {len(missing)}, such as {missing[0]}")
+
+    # clock leaves of the island gates, and the cells behind them
+    if args.island_gates:
+        gates = [row for row in rows if row["kind"] == "clock_gate"]
+        distances = [float(row["leaf_distance_um"]) for row in gates]
+        farthest = max(gates, key=lambda row: float(row["leaf_distance_um"]))
+        print(f"clock leaves: {len(gates)} island gates, {len({row['clock_leaf'] for row in gates})} leaves, "
+              f"leaf distance mean {sum(distances) / len(distances):.1f} um, largest {farthest['leaf_distance_um']} um "
+              f"({farthest['instance']}), {sum(1 for row in gates if row['nearest_leaf'])} gates with a nearer leaf")
+        behind = [row for row in rows if row["kind"] in ("flop", "enable")]
+        direct = sum(1 for row in behind if drivers.get(pins[row["instance"]].get("CLK")) == row["clock_leaf"])
+        print(f"gated clocks: {sum(1 for row in behind if row['kind'] == 'flop')} spare flops and "
+              f"{sum(1 for row in behind if row['kind'] == 'enable')} enable registers behind their island gates, "
+              f"{direct} driven by the gate itself and {len(behind) - direct} through a tree buffer")
+        return 0
 
     # clock leaves of the spare flops
     flops = [row for row in rows if row["kind"] == "flop"]
