@@ -10,11 +10,14 @@ streams and a place on the chip's register ring.
 Releases
 --------
 
-The views describe release 1.2, which lays out release 1.1's function
-again with spare cells and decoupling cells. Its outline, ports, pins,
-pin order and supply taps are release 1.1's, which are release 1.0's, so
-it takes release 1.1's place in the chip unchanged. Release 1.1 was a
-functional ECO on the layout of release 1.0.
+The views describe release 1.3, which lays out release 1.2's function
+again with narrower clock gates, a clock gate for the spare flops of each
+spare island and two placement regions, to lower the power and the supply
+droop. Its outline, ports, pins, pin order and supply taps are release
+1.2's, which are release 1.0's, so it takes release 1.2's place in the
+chip unchanged. Release 1.2 laid out release 1.1's function again with
+spare cells and decoupling cells, and release 1.1 was a functional ECO on
+the layout of release 1.0.
 
 ============ ============================================================
 Release      Change seen at the ports and registers
@@ -36,6 +39,11 @@ Release      Change seen at the ports and registers
              The spare flops add one stage each to the scan chains of
              their domain (Spare cells), so the chains of ``scan_in`` are
              1,543 to 1,550 flops long and that of ``scan_aon_in`` 679.
+1.3          No change at the ports or registers. Each spare island
+             gains a clock gate and an enable register (Spare cells),
+             and the enable registers add one stage to a chain each.
+             The chain lengths are given in the README's table of
+             targets.
 ============ ============================================================
 
 Software that reads ``CNT_NO_SLOT`` as a count of slot shortage alone must
@@ -47,12 +55,12 @@ routes of four destinations and no host frame in the way.
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 1.2 from a clean checkout,
-from its final layout, into build/r12/handoff, and ``make check-handoff``
-reads them back against the final layout and release 1.2's sign-off run.
+``make handoff`` builds every view of release 1.3 from a clean checkout,
+from its final layout, into build/r13/handoff, and ``make check-handoff``
+reads them back against the final layout and release 1.3's sign-off run.
 ``make eco1-handoff`` does both for release 1.1, from the ECO's final
-layout in the ECO's build folder. Release 1.2's views include the spare
-list (Spare cells).
+layout in the ECO's build folder. The views of releases 1.2 and 1.3
+include the spare list (Spare cells).
 
 ======================== ===================================================== ==================================================
 File                     Contents                                              How it is made
@@ -305,8 +313,8 @@ whenever ``test_mode`` is low.
 Spare cells
 -----------
 
-Release 1.2 contains spare cells for metal-only fixes. Releases 1.0 and
-1.1 contain none. The spares stand in islands of gates and scan flops,
+Releases 1.2 and 1.3 contain spare cells for metal-only fixes. Releases
+1.0 and 1.1 contain none. The spares stand in islands of gates and scan flops,
 each with the tie cells that hold its inputs. An island is two rows high,
 and its cells are fixed in place. Timing repair leaves its gates and tie
 cells alone. The mix of an island follows the block's own cell histogram,
@@ -341,6 +349,17 @@ net and its output is open. A spare flop (``sg13g2_sdfrbpq_1``) has its
 ``SCD`` and ``Q`` in a scan chain of its own domain, ``D`` on a tie-low
 net and ``RESET_B`` on the island's tie-high net.
 
+In release 1.3 each island also holds a clock gate ``<island>.slgcp_0``
+(``sg13g2_slgcp_1``) and an enable register ``<island>.enable_0``
+(``sg13g2_sdfrbpq_1``). The gate's ``CLK`` is on a leaf of its domain's
+clock tree, ``SCE`` on ``scan_en`` and ``GATE`` on the enable register's
+``Q``, and its ``GCLK`` clocks the island's spare flops and the enable
+register, directly or through a buffer of the tree. The enable register
+has ``D`` on the island's first tie-low net, ``RESET_B`` on its domain's
+reset and ``SCD`` and ``Q`` in a scan chain. It resets to 0 and takes no
+edge while the gate is closed, so in function the spare flops take no
+clock edge. In scan shift ``scan_en`` opens the gate.
+
 An unused spare is in no functional path. A gate drives nothing and its
 inputs never switch. A flop loads 0 at every edge of its clock, and its
 ``Q`` reaches only the ``SCD`` pin of the next flop of its chain, in some
@@ -366,14 +385,25 @@ A spare gate is used as follows.
 #. The load pins are cut from their old driver and connected to the
    spare's output.
 
-A spare flop is already clocked by a leaf of its domain's tree and sits in
-a scan chain. The tree was built with it as a sink, so its clock arrives
-with the tree's own skew and the clock is not touched. A fix cuts ``D``
+In release 1.2 a spare flop is already clocked by a leaf of its domain's
+tree and sits in a scan chain. The tree was built with it as a sink, so
+its clock arrives with the tree's own skew and the clock is not touched.
+In release 1.3 a fix that uses a spare flop first opens the island's gate:
+the gate's ``GATE`` pin is cut from the enable register's output net
+``<island>.enable_0_net`` and connected to the island's tie-high net
+``<island>.tiehi_0_net``, which has a load free for it. Every spare flop
+of the island is then clocked in every cycle. Its clock arrives one gate
+delay, 0.25 to 0.3 ns at the slow corner, after that of the registers
+around it, so a path out of the flop has that much less setup slack and a
+path into it needs that much more hold, on top of the detour that the
+Specification (Spare cells) budgets. The enable register then loads 0 at
+every edge and its output drives nothing but its scan connection. A fix cuts ``D``
 from its tie-low net and connects it to the new logic, and takes the new
 loads from ``Q``, which keeps its scan connection. ``RESET_B`` stays on the
 tie-high net for a register without reset and moves to the reset net of
-the domain's registers nearby when the register needs one. Spare flops run
-on the ungated clock, so a register that must hold its value takes a spare
+the domain's registers nearby when the register needs one. An opened
+island's spare flops run on an ungated clock, so a register that must hold
+its value takes a spare
 ``mux2`` in front of ``D`` with its own ``Q`` fed back. The chain order is
 unchanged by a fix, but the scan patterns must be generated again from the
 edited netlist.

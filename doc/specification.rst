@@ -1011,18 +1011,23 @@ in the north central tile (1,285 of its registers). With the odd front
 ends moved, a trial layout showed the placer pulling engine 0 into the
 freed room of the south tile, 1,187 of its registers and 10.5 pC, so engine
 0 is held in a region north of the tile, inside the north central tile,
-whose expected charge leaves 12 pC to spare. The engine's region is wider than the
-tile's column, since a first box of 850 x 450 um packed the engine's
-multiplexers so densely that global routing overflowed. Both regions are
-inclusive, so other cells share them. The regions are:
+whose expected charge leaves 12 pC to spare. A region holds the named cells of its
+units and every gate with a generated name whose neighbours on the
+netlist mostly belong to them, labelled front by front outward from the
+named cells. A region that held only the named registers left their logic
+outside it, packed along its edge, and global routing overflowed there.
+The placer keeps other cells out of a region, so each box is sized to its
+cells at about 55% density (0.21 mm2 of engine 0 and 0.12 mm2 of front
+ends), and a larger box for the engine crowded the rest of the core until
+global routing overflowed. The regions are:
 
 ================ ===================================== ========================
 Region           Cells                                 Box (um)
 ================ ===================================== ========================
 ``front_east``   the front ends of the odd channels    (1,770, 60) to
                  (``g_engine[1].g_context[*]``)        (2,300, 500)
-``engine_north`` engine 0 (``g_engine[0].u_engine``)   (700, 900) to
-                                                       (1,950, 1,600)
+``engine_north`` engine 0 (``g_engine[0].u_engine``)   (900, 900) to
+                                                       (1,750, 1,350)
 ================ ===================================== ========================
 
 Budgets
