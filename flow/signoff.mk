@@ -56,20 +56,23 @@ check-clock-gating:
 # Mutants that the sign-off's own analysis leaves undecided on this design,
 # each proved equal to the RTL: the mutated RTL is synthesized and compared
 # with the unchanged RTL, scan outputs included. A patch may name a unit to
-# prove alone, with its clocks and resets, in lines ahead of the diff.
+# prove alone, with its clocks and resets, in lines ahead of the diff, and a
+# mutant of a clock gate's enable the gates taken as enables.
 MUTANT_PATCHES ?= $(sort $(wildcard tests/cases/mutants/*.patch))
+MUTANT_RTL ?= rtl
 MUTANT_DIR = $(FLOW_BUILD)/mutant_proofs
 mutant-proofs:
 	@status=0; \
 	for patch in $(MUTANT_PATCHES); do \
 	  name=$$(basename $$patch .patch); dir=$(MUTANT_DIR)/$$name; \
-	  rm -rf $$dir && mkdir -p $$dir/rtl && cp rtl/*.sv $$dir/rtl/; \
+	  rm -rf $$dir && mkdir -p $$dir/rtl && cp $(MUTANT_RTL)/*.sv $$dir/rtl/; \
 	  if ! patch -s -d $$dir -p1 < $$patch; then echo "mutant $$name: FAIL, the patch does not apply"; status=1; continue; fi; \
 	  top=$$(sed -n 's/^top: //p' $$patch); clocks=$$(sed -n 's/^clocks: //p' $$patch); resets=$$(sed -n 's/^resets: //p' $$patch); \
-	  SYNTH_TOP=$${top:-cangw} $(SYNTHESIS) $$dir/synth $(FLOW_SDC) $(patsubst rtl/%,$$dir/rtl/%,$(DESIGN_RTL)) > $$dir/synth.log 2>&1 \
+	  gates=$$(sed -n 's/^gates: //p' $$patch); \
+	  SYNTH_TOP=$${top:-cangw} $(SYNTHESIS) $$dir/synth $(FLOW_SDC) $(addprefix $$dir/rtl/,$(notdir $(DESIGN_RTL))) > $$dir/synth.log 2>&1 \
 	    || { echo "mutant $$name: FAIL, synthesis stopped"; status=1; continue; }; \
 	  EQUIVALENCE_REMOVE= EQUIVALENCE_TOP=$${top:-cangw} EQUIVALENCE_CLOCKS="$$clocks" EQUIVALENCE_RESETS="$$resets" EQUIVALENCE_BUDGET=900 \
-	    $(EQUIVALENCE) $$dir/proof $$dir/synth/cangw.v $$dir/synth/stages $(DESIGN_RTL) > $$dir/proof.log 2>&1; \
+	    EQUIVALENCE_CLOCK_GATES="$$gates" $(EQUIVALENCE) $$dir/proof $$dir/synth/cangw.v $$dir/synth/stages $(DESIGN_RTL) > $$dir/proof.log 2>&1; \
 	  result=$$?; \
 	  if [ $$result -eq 0 ]; then echo "mutant $$name: equal to the RTL"; \
 	  else echo "mutant $$name: FAIL, not proved equal (exit $$result), see $$dir/proof.log"; status=1; fi; \
