@@ -6,11 +6,7 @@
 # better than sign-off, so it keeps 0.8 ns of setup in hand.
 source $::env(CANGW_ROOT)/flow/eco.tcl
 set held [eco_hold_strip_nets]
-# A release may give more rounds and further options (CANGW_REPAIR_ROUNDS,
-# CANGW_REPAIR_ARGS); without them the repair is release 1.0's.
-set rounds [expr {[info exists ::env(CANGW_REPAIR_ROUNDS)] ? $::env(CANGW_REPAIR_ROUNDS) : 2}]
-set more [expr {[info exists ::env(CANGW_REPAIR_ARGS)] ? $::env(CANGW_REPAIR_ARGS) : {}}]
-repair_routed_timing -rounds $rounds {*}$more -setup_margin 0.8 -hold_margin 0.1 \
+repair_routed_timing -rounds 2 -setup_margin 0.8 -hold_margin 0.1 \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args $::all_args \
   -design_args [list -cap_margin $::env(CANGW_CAP_MARGIN) -slew_margin $::env(CANGW_SLEW_MARGIN)]
 eco_release_strip_nets $held
