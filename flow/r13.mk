@@ -60,8 +60,9 @@ r13-worst-case:
 	$(MAKE) --no-print-directory -f Makefile worst-case R12_WORST=$(R13_BUILD)/worst \
 	  R12_WORST_PATCHES="eco/eco1.patch eco/r12.patch eco/r12_worst.patch eco/r13.patch"
 
-# The project's own checks on release 1.3's final layout. The mutant proofs
-# belong to the released RTL, which the patches leave as it is for them.
+# The project's own checks on release 1.3's final layout. Its mutant proofs
+# are those of the sign-off's survivors on release 1.3's RTL.
+R13_MUTANT_PATCHES = $(sort $(wildcard tests/cases/mutants_r13/*.patch))
 R13_SIGNOFF_CONFIG = signoff/cangw_r13.toml
 R13_SIGNOFF_OUT = $(R13_BUILD)/signoff
 R13_CHECKS = $(filter-out mutant-proofs,$(OWN_CHECKS))
@@ -79,7 +80,8 @@ r13-checks: r13-final
 r13-signoff: r13-final
 	@status=0; \
 	$(MAKE) --no-print-directory -f Makefile r13-checks || status=1; \
-	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_BUILD=$(R13_BUILD) mutant-proofs || status=1; \
+	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_BUILD=$(R13_BUILD) MUTANT_RTL=$(R13_SOURCE)/rtl \
+	  MUTANT_PATCHES="$(R13_MUTANT_PATCHES)" DESIGN_RTL="$(R13_RTL)" mutant-proofs || status=1; \
 	$(MAKE) --no-print-directory -f Makefile r13-worst-case || status=1; \
 	$(MAKE) --no-print-directory -f Makefile r13-sort-latency || status=1; \
 	$(MAKE) --no-print-directory -f Makefile r13-equivalence-released || status=1; \
