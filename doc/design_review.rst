@@ -299,8 +299,10 @@ the one-hot turn registers following the stage counters from reset on.
        load go, about 9 pC.
      - minor
      - The record gives the measured saving of the spare gates beside the
-       plan's, and the plan's total is read with it.
-     - the power run of release 1.3 (run record Release 1.3 power)
+       plan's, and the plan's total is read with it: the spare flops drew
+       0.03 mW against 1.92 mW, 13.6 pC a cycle less.
+     - the power run of release 1.3 (run record Release 1.3 power and
+       supply droop)
    * - P2
      - The bit-length enable of each front end runs from the profile
        registers of ``can_regs`` through a profile select, an 8-bit sum and
@@ -312,8 +314,10 @@ the one-hot turn registers following the stage counters from reset on.
      - Kept, because it saves 1.7 pC a cycle where the flop-only enable
        saves a tenth of it; its slack to the gate is read on the final
        layout, and the Microarchitecture names it as the one deep enable.
-     - gating check of ``u_gate_quanta`` in the sign-off's timing
-       (run record Release 1.3 power)
+     - the sign-off's gating checks (no gate enable misses); ``make
+       r13-gate-slack`` reads the bit length gates at +2.80 ns on the
+       flow's extraction, slow corner (run record Release 1.3 power and
+       supply droop)
    * - P3
      - The setup budget was written for equal clock arrival, but the 5%
        derate also falls on the unshared part of the clock tree, about

@@ -843,7 +843,12 @@ register's data select. There are two reasons for this:
 Every enable includes the applied reset, so that the registers clear in a
 simulation that starts with reset applied. Enables are at most about 30
 cells of logic in the synthesized netlist, and about ten of those are the
-reset term.
+reset term. One enable of release 1.3 is deeper: the bit length gate of
+each front end compares its register with the data profile's bit length,
+a select of ``can_regs``' profile registers, an 8-bit sum and an 8-bit
+compare of about 40 cells, since the register loads a constant of the
+profile in every data-phase cycle and the compare skips the loads that
+change nothing.
 
 ================== ===== ==========================================================
 Unit               Gates Gate opens on

@@ -249,6 +249,39 @@ cleared while disabled                              cycle after ``enable`` is se
                                                     probe only
 =================================================== =========================================
 
+On release 1.3's RTL (the patch of release 1.3 on release 1.2's
+sources) the draw over all modules keeps release 1.2's four survivors
+under new numbers (12, 22, 29 for release 1.2's 28, and 31 for 29) and
+adds one, so 25 of 30 are caught against the bar of 26. Of the 20 in
+control logic, 18 are caught (95 and 99 survive). The new survivor is an
+enable of one of the new gates:
+
+=================================================== =========================================
+Mutant                                              Status
+=================================================== =========================================
+30: reset term of a context's stage-2 clock gate    proved equal in ``can_engine`` alone (the
+enable inverted                                     patch inverts it in every context); it
+                                                    opens the gate in every cycle out of
+                                                    reset, and ``rx_r`` still loads only on
+                                                    its stage-2 turn
+99 (control): a constant of the buffer flags'       new in release 1.3's draw; not analysed,
+clear on an abort or attempt end inverted           and the control bar (14 of 20) is met
+=================================================== =========================================
+
+The sign-off's own analysis leaves 30 undecided, also with ``patience =
+3``, so its bar stays unmet (``signoff/pending``). The testbench is locked
+as released in a power job, so no test was added for it. ``make
+mutant-proofs`` with release 1.3's RTL (part of ``make release-1.3``)
+proves 22, 29 and 30 equal (tests/cases/mutants_r13).
+
+Release 1.3's gates lengthen the testbench's runs. Run one after the
+other in one session on a loaded machine, the ten runs took 47 s on
+release 1.2's RTL, 51 s with the engine gates alone, 57 s with the front
+end, host and counter gates alone, and 62 s with both, because the
+simulator evaluates every latch-based gate's enable on each of its
+passes; the front ends' 64 new gates cost most (``signoff/pending``,
+bench-time).
+
 Known weaknesses
 ----------------
 

@@ -115,3 +115,9 @@ r13-drc-full: r13-final
 r13-picture: r13-final
 	mkdir -p runs
 	$(PICTURE) --def $(R13_BUILD)/stages/6_final.def --spares runs/r13_spares.png
+
+# the timing of the new gates' enables, a report beside the sign-off's timing
+.PHONY: r13-gate-slack
+r13-gate-slack:
+	CHECK_DB=$(R13_BUILD)/orfs/results/ihp-sg13g2/cangw/base/6_final.odb CANGW_ROOT=$(CURDIR) \
+	  $(LAYOUT) -threads $(R13_THREADS) scripts/gate_enable_slack.tcl | grep "^gate enable"

@@ -67,3 +67,46 @@ every tile passed:
 The south-east tile now carries the odd front ends and reads 53.1 mV, 0.9
 mV under the limit. Its decap fell from 722 pF in release 1.2 to 585 pF,
 since the front ends take its free sites.
+
+Setup, slew and load
+--------------------
+
+The sign-off's timing of the final layout misses setup on one endpoint in
+``func`` and ``sleep`` at the slow corner::
+
+   fail setup/func/slow_1p08V_125C: -0.11844 ns (at least 0),
+     u_copy.source_q[2]$_DFFE_PP_/Q to u_copy.ev_no_match$_DFF_PN0_/D; 1 of 27940 endpoints miss
+
+The path runs from the copy unit's source register near the engine
+region's south edge (x 970, y 862 um) to the filter side of the west
+(x 330 to 400 um) and back to its end register (x 898, y 325 um), through
+four nets of 150 to 290 fF that cells of drive 2 drive with slews of 0.9
+to 1.1 ns. The routed repair reads the layout at +0.51 ns on its own
+extraction and stops short of its 0.8 ns target, since no further round
+gains enough by its rules::
+
+   [INFO RCX-0911] Round 2 kept: setup slack 0.510, total 0.000, hold slack 0.126, pins at or over limits 931.
+   [INFO RCX-0970] The rounds end short of the target (setup, limits), since repair_timing fell short of the target in round 2
+
+The gap between the two extractions on this path is 0.63 ns, more than
+the 0.45 ns of release 1.2's worst path, which the repair's margin of 0.8
+ns was set to cover (runs/routed_margin.rst). The repair cannot take the
+sign-off's parasitics, so no repair on them was run. A third round and
+rounds for any gain (d3e96f0) gave the same layout and slack, and with a
+higher weight of slack against area as well the slack fell to -0.248 ns;
+both settings were taken out again (44024f4); the second was a trial
+setting only and was not committed.
+
+The electrical check fails on 4 pins over the slow corner's slew limit
+and 1 to 5 over the load limit at each corner::
+
+   fail slew/func/slow_1p08V_125C: 4 pins over; worst u_aon.load_slew47546/A 2.742 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 5 pins over; worst u_store.g_bank_half[0].g_bank[2].write_data_q[45]$_DFFE_PP_/Q 413.5 fF (at most 300)
+
+The first is the input of a buffer in the always-on strip, on a net of
+the strip, which the routed repair holds so that it puts no switched cell
+on it. The repair cut its own margins on
+load and slew to 8% because the SRAM outputs' limits would take in more
+than 900 pins. These stay open (``signoff/pending``) until an ECO stage
+repairs the routed layout on the sign-off's parasitics, which release 1.3
+does not have.

@@ -48,3 +48,11 @@ droop_bad_input_1_2,892662c,droop estimate,,,,,,,4664233,release 1.2's layout wi
 release_1_2,892662c,sign-off (release run),0.364,0.000,0.107,,0,103007,4664233,signoff run --release: SIGNOFF PASS cangw_r12 (31 checks; lock frozen goals record among them); release 1.2; see release_1_2.rst
 tile_power_1_2,39b9cb8,charge by tile (report),,,,,,103007,4664233,make r12-tile-power on release 1.2's final layout and the power run of the clean make signoff of 10fa2fa: tile (1 0) 93.16 pC; clock tree and registers 86% and the engines' registers half; shares of charge and capacitance 1.72 to 1; a power table of another layout fails it; see r12_layout.rst (What draws it)
 ci_af27e9a,af27e9a,make ci (clean clone),,,,,,,,.ci/run PASS in 15 min 39 s with an empty HOME; the ten testbench runs took 49 s (bench-time stays open)
+r13_t1,2c5aeb5,droop estimate (trial),,,,15,,,4664233,release 1.2's RTL with the odd front ends' registers in a region east of the central column: 39.38 mW; tile (1 0) 77.6 pC 72.0 mV; 3 of 6 tiles fail; routed repair reads +0.83 ns; see r13_layout.rst
+r13_t2,2c5aeb5,sign-off timing and droop (trial),0.209,0.000,0.093,15,,,4664233,engine gates and spare gates with the t1 region: 30.40 mW; tile (1 0) 71.9 pC 67.3 mV; 1 of 6 tiles fails; worst setup u_regs control register to u_copy slot count; see r13_layout.rst
+r13_t3,2c5aeb5,detailed routing (stopped),,,,234,35000,,4664233,engine 0's registers alone held in an 850 x 450 um region: global routing overflow and 35000 to 45000 violations in the fifth pass; stopped
+r13_t4,8b2fe12,global routing (stopped),,,,237,,,4664233,every gate of the patch with an engine box of 1250 x 700 um holding its registers alone: the engine's logic packed along the box's edge; stopped
+r13_t5,8b2fe12,global routing (stopped),,,,4103,,,4664233,as t4 with the logic labelled into the regions: the large box crowded the rest of the core; stopped
+r13_v2,8b2fe12,droop estimate (trial),,,,8,,,4664233,every gate of the patch and the odd front ends with their logic east: 28.52 mW; tile (1 0) 64.6 pC 60.8 mV and tile (2 0) 55.9 mV fail; routed repair reads +0.72 ns
+r13_fdb2f15,fdb2f15,sign-off timing and droop (trial),-0.118,-0.118,,166,,,4664233,the release 1.3 flow in build/r13: 29.09 mW; every tile within 54 mV (worst (2 0) 53.1 mV; (1 0) 49.5 mV); setup misses on one u_copy path and 4 slew and 5 load pins fail; see r13_layout.rst
+r13_repair_rounds,d3e96f0,sign-off timing (trial),-0.118,-0.118,,166,,,4664233,a third routed repair round and rounds for any gain: round 3 undone and the same slack; with area_per_period 20 as well -0.248 ns; both reverted (44024f4)
