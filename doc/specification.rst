@@ -774,6 +774,11 @@ within 54 mV. The worst tile is the same as before and reads 91.0 mV, and
 all its free sites would bring it to about 83 mV. The north half of the
 central column reads 57.3 mV. Both tiles stay open.
 
+Release 1.3 draws 29.1 mW and meets 54 mV in every tile of every rail,
+53.1 mV at worst in the south-east tile and 49.5 mV in the south half of
+the central column, with 3,192 pF of decap on ``VDD_SW`` (Power of
+release 1.3; run record Release 1.3 power and supply droop).
+
 Spare cells
 -----------
 
