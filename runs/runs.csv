@@ -56,3 +56,6 @@ r13_t5,8b2fe12,global routing (stopped),,,,4103,,,4664233,as t4 with the logic l
 r13_v2,8b2fe12,droop estimate (trial),,,,8,,,4664233,every gate of the patch and the odd front ends with their logic east: 28.52 mW; tile (1 0) 64.6 pC 60.8 mV and tile (2 0) 55.9 mV fail; routed repair reads +0.72 ns
 r13_fdb2f15,fdb2f15,sign-off timing and droop (trial),-0.118,-0.118,,166,,,4664233,the release 1.3 flow in build/r13: 29.09 mW; every tile within 54 mV (worst (2 0) 53.1 mV; (1 0) 49.5 mV); setup misses on one u_copy path and 4 slew and 5 load pins fail; see r13_layout.rst
 r13_repair_rounds,d3e96f0,sign-off timing (trial),-0.118,-0.118,,166,,,4664233,a third routed repair round and rounds for any gain: round 3 undone and the same slack; with area_per_period 20 as well -0.248 ns; both reverted (44024f4)
+release_1_3_clean,c0fd876,sign-off (clean make signoff),-0.118,-0.118,0.106,,0,110093,4664233,make signoff on a clean clone in 99 min: SIGNOFF FAIL cangw_r13 (25 passed; failed placement; open mutants slack electrical); droop PASS in every tile (worst 53.1 mV); 29.09 mW; own checks fail on gate placement and domains; see release_1_3.rst
+ci_c0fd876,c0fd876,make ci (clean clone),,,,,,,,.ci/run PASS in 26 min with an empty HOME beside the clean make signoff; mutants open by their pending row
+handoff_1_3,c0fd876,hand-off views,-0.120,,0.106,,,,4664233,make handoff and check-handoff PASS on release 1.3's layout; 3480 spare list rows read back; both SPEF corners equal to the clean run's sign-off parasitics
