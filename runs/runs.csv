@@ -59,3 +59,4 @@ r13_repair_rounds,d3e96f0,sign-off timing (trial),-0.118,-0.118,,166,,,4664233,a
 release_1_3_clean,c0fd876,sign-off (clean make signoff),-0.118,-0.118,0.106,,0,110093,4664233,make signoff on a clean clone in 99 min: SIGNOFF FAIL cangw_r13 (25 passed; failed placement; open mutants slack electrical); droop PASS in every tile (worst 53.1 mV); 29.09 mW; own checks fail on gate placement and domains; see release_1_3.rst
 ci_c0fd876,c0fd876,make ci (clean clone),,,,,,,,.ci/run PASS in 26 min with an empty HOME beside the clean make signoff; mutants open by their pending row
 handoff_1_3,c0fd876,hand-off views,-0.120,,0.106,,,,4664233,make handoff and check-handoff PASS on release 1.3's layout; 3480 spare list rows read back; both SPEF corners equal to the clean run's sign-off parasitics
+release_1_3,c0fd876,sign-off (release run),-0.118,-0.118,0.106,,0,110093,4664233,signoff run --release on build/r13 (the clean run's final DEF byte for byte): SIGNOFF FAIL cangw_r13 (27 passed; failed mutants placement slack electrical; lock goals record frozen pass); see release_1_3.rst
