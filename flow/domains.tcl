@@ -83,13 +83,18 @@ proc aon_take {inst} {
 proc aon_adopt_repeaters {} {
   set block [ord::get_db_block]
   set group [$block findGroup aon]
+  # A later release may place units in regions of their own; repeaters in
+  # those regions that drive the strip's loads are adopted too.
+  set adoptable [expr {[info exists ::env(CANGW_ADOPT_GROUPS)] ? $::env(CANGW_ADOPT_GROUPS) : {}}]
   set adopted 0
   set split 0
   set changed 1
   while {$changed} {
     set changed 0
     foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || ![aon_is_repeater $inst]} continue
+      if {![aon_is_repeater $inst]} continue
+      set own_group [$inst getGroup]
+      if {$own_group ne "NULL" && ($own_group eq $group || [lsearch -exact $adoptable [$own_group getName]] < 0)} continue
       set fenced {}
       set others 0
       foreach iterm [$inst getITerms] {
@@ -107,6 +112,9 @@ proc aon_adopt_repeaters {} {
       if {![llength $fenced]} continue
       set changed 1
       if {!$others || [aon_source_is_on $inst $group]} {
+        if {$own_group ne "NULL"} {
+          $own_group removeInst $inst
+        }
         $group addInst $inst
         aon_take $inst
         aon_move_into_strip $inst

@@ -14,6 +14,17 @@ export CANGW_SPARE_AON_MIX = inv 1 nand2 1 nor2 1 a22oi 2 mux2 1 buf 1 sdfrbpq 2
 # worst tile of the droop estimate (Specification, Power of release 1.3).
 # The front ends of the odd channels stand east of it, in the south-east
 # tile, and engine 0 north of it, in the north central tile, whose supply
-# has room for its charge.
-export CANGW_CHARGE_REGIONS = front_east g_engine[1].g_context[ 1770 60 2300 500 \
+# has room for its charge. The south-east region starts on the first row
+# above the strip's shared rail: a region over the strip's rows made the fill
+# cells there members of both.
+export CANGW_CHARGE_REGIONS = front_east g_engine[1].g_context[ 1770 75.6 2300 500 \
 	engine_north g_engine[0].u_engine 900 900 1750 1350
+
+# Repeaters that timing repair puts into a region's group on a net into the
+# strip join the strip like any other (Specification, Power domains).
+export CANGW_ADOPT_GROUPS = front_east engine_north
+
+# Scan chains run out and back through a sector around the scan ports each,
+# so that every chain ends near its output clamp (Specification, Resets and
+# scan).
+export CANGW_SCAN_SECTORS = 1

@@ -252,6 +252,20 @@ proc spare_nearest_leaf {leaves x y} {
 # that are held low go to tie-low cells of at most the fanout limit, and each
 # spare flop's reset to a tie-high cell. The spare flops hang on the island's
 # clock gate, whose enable register sits next to the tie cells.
+# the group of the placement region, other than the strip, that holds a point
+proc spare_region_group {x y} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    if {[$region getName] eq "aon" || [string match read_* [$region getName]]} continue
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return [$block findGroup [$region getName]]
+      }
+    }
+  }
+  return NULL
+}
+
 proc spare_island {name start rows row_width mix clock_net enable_net reset_leaves group} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -342,6 +356,13 @@ proc spare_island {name start rows row_width mix clock_net enable_net reset_leav
   $gate setPlacementStatus PLACED
   if {$group ne "NULL"} {
     $group addInst $gate
+  } else {
+    # An island inside a placement region keeps its gate there: the placer
+    # keeps cells that are not a region's members out of it.
+    set region_group [spare_region_group $cursor [[$row getBBox] yMin]]
+    if {$region_group ne "NULL"} {
+      $region_group addInst $gate
+    }
   }
   foreach net $tie_nets {
     $net setDoNotTouch 1

@@ -171,6 +171,77 @@ proc scan_order {insts band} {
   lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}
 }
 
+# A later release cuts the chains by sectors around the scan ports instead
+# of bands. The ports stand together on the south edge, and banded chains
+# ended up to 1.5 mm north of their output clamps, further than a flop can
+# drive. Seen from the mean place of the scan ports on the die's south
+# edge, the flops fall into as many sectors of equal count as there are
+# chains, east to west; each chain runs out through one half of its sector
+# and back through the other, each half in serpentine rings, so that both
+# its ends lie near the ports. The chain whose output port stands furthest
+# east takes the eastern sector.
+proc scan_ring_order {items band} {
+  set keyed [lmap item $items {
+    lassign $item angle radius inst
+    set ring [expr {int($radius / $band)}]
+    list $ring [expr {$ring % 2 ? -$angle : $angle}] $inst
+  }]
+  lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $item 2}
+}
+
+# The x of a scan port in database units: its pin where the pins are
+# placed, else the place that the released pin placement gives it, which a
+# later release reads before its pins are placed.
+proc scan_port_x {name} {
+  set block [ord::get_db_block]
+  foreach bpin [[$block findBTerm $name] getBPins] {
+    if {[$bpin getPlacementStatus] in {PLACED FIRM LOCKED COVER}} {
+      set box [$bpin getBBox]
+      return [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    }
+  }
+  if {[info exists ::env(CANGW_RELEASED_PINS)] && [file exists $::env(CANGW_RELEASED_PINS)]} {
+    set file [open $::env(CANGW_RELEASED_PINS)]
+    set text [read $file]
+    close $file
+    if {[regexp "place_pin -pin_name [string map {\[ \\\[ \] \\\]} $name] \[^\n\]*-location \\x7b(\[0-9.\]+) " $text -> x]} {
+      return [expr {$x * [$block getDbUnitsPerMicron]}]
+    }
+  }
+  error "scan: $name has no placed pin and no released place"
+}
+
+proc scan_order_sectors {insts band chains} {
+  set block [ord::get_db_block]
+  set port_x {}
+  set xs {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set x [scan_port_x "scan_out\[$chain\]"]
+    lappend port_x [list $chain $x]
+    lappend xs $x [scan_port_x "scan_in\[$chain\]"]
+  }
+  set px [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set py [[$block getDieArea] yMin]
+  set keyed [lmap inst $insts {
+    lassign [$inst getLocation] x y
+    list [expr {atan2($y - $py, $x - $px)}] [expr {hypot($x - $px, $y - $py)}] $inst
+  }]
+  set keyed [lsort -real -index 0 $keyed]
+  set length [expr {([llength $keyed] + $chains - 1) / $chains}]
+  set order [lmap item [lsort -real -decreasing -index 1 $port_x] {lindex $item 0}]
+  set parts [lrepeat $chains {}]
+  for {set sector 0} {$sector < $chains} {incr sector} {
+    set items [lrange $keyed [expr {$sector * $length}] [expr {($sector + 1) * $length - 1}]]
+    set half [expr {([llength $items] + 1) / 2}]
+    set out [scan_ring_order [lrange $items 0 [expr {$half - 1}]] $band]
+    set back [lreverse [scan_ring_order [lrange $items $half end] $band]]
+    lset parts [lindex $order $sector] [concat $out $back]
+  }
+  puts [format "scan: chains in %d sectors around (%.1f, %.1f) um" $chains \
+    [expr {$px / [$block getDbUnitsPerMicron]}] [expr {double($py) / [$block getDbUnitsPerMicron]}]]
+  return $parts
+}
+
 proc scan_stitch {flops tail in_port out_port} {
   if {$tail ne ""} {
     lappend flops $tail
@@ -253,11 +324,18 @@ proc scan_stitch_chains {group_name} {
       lappend flops $flop
     }
   }
-  set flops [scan_order $flops $band]
-  set length [expr {([llength $flops] + 7) / 8}]
+  if {[info exists ::env(CANGW_SCAN_SECTORS)] && $::env(CANGW_SCAN_SECTORS)} {
+    set parts [scan_order_sectors $flops $band 8]
+  } else {
+    set flops [scan_order $flops $band]
+    set length [expr {([llength $flops] + 7) / 8}]
+    set parts {}
+    for {set chain 0} {$chain < 8} {incr chain} {
+      lappend parts [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    }
+  }
   for {set chain 0} {$chain < 8} {incr chain} {
-    set part [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-    scan_stitch $part [lindex $tails $chain] "scan_in\[$chain\]" "scan_out\[$chain\]"
+    scan_stitch [lindex $parts $chain] [lindex $tails $chain] "scan_in\[$chain\]" "scan_out\[$chain\]"
   }
   set flops [lsearch -all -inline -not -exact [dict get $domain aon,ring_clk] $aon_tail]
   scan_stitch [scan_order $flops $band] $aon_tail scan_aon_in scan_aon_out
