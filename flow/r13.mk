@@ -60,6 +60,80 @@ r13-worst-case:
 	$(MAKE) --no-print-directory -f Makefile worst-case R12_WORST=$(R13_BUILD)/worst \
 	  R12_WORST_PATCHES="eco/eco1.patch eco/r12.patch eco/r12_worst.patch eco/r13.patch"
 
+# Timing ECO on the routed layout. The sign-off's extraction reads a few
+# paths and nets worse than the routed repair's own, so the sign-off's
+# parasitics of the routed layout are taken first, and the ECO repairs on
+# them. Its build folder holds the signed-off layout: stages/6_final.* and
+# the flow's database, as a stage's results. Each step reruns only when the
+# content of its inputs changes.
+R13_ECO_BUILD = $(R13_BUILD)/eco
+R13_ECO_STAGES = $(R13_ECO_BUILD)/stages
+R13_ECO_WORK = $(abspath $(R13_ECO_BUILD)/orfs)
+R13_ECO_RESULTS = $(R13_ECO_WORK)/results/ihp-sg13g2/cangw/base
+R13_ROUTED_DB = $(abspath $(R13_BUILD))/orfs/results/ihp-sg13g2/cangw/base/6_final.odb
+R13_ECO_PARASITICS = $(R13_BUILD)/eco_parasitics
+R13_ECO_SPEF = slow $(abspath $(R13_ECO_PARASITICS))/parasitics/slow_1p08V_125C.spef \
+	fast $(abspath $(R13_ECO_PARASITICS))/parasitics/fast_1p32V_m40C.spef
+R13_ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/r13_eco_config.mk) \
+	WORK_HOME=$(R13_ECO_WORK) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(R13_THREADS)
+R13_ECO_RUN = $(R13_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/r13_eco.tcl)
+R13_ECO_INPUTS = flow/r13_eco.tcl flow/config.mk flow/r12_config.mk flow/r13_config.mk flow/r13_eco_config.mk \
+	flow/domains.tcl flow/eco.tcl flow/fastroute.tcl flow/r12_fill.tcl flow/r13_fill.tcl flow/fill.tcl $(CONSTRAINTS)
+
+.PHONY: r13-eco r13-eco-parasitics r13-eco-repair r13-eco-route
+.PHONY: do-r13-eco-parasitics do-r13-eco-repair do-r13-eco-route do-r13-eco-final
+
+r13-eco-parasitics: r13-final
+	$(call eco_if_changed,$(R13_ECO_STAGES)/parasitics.hash,$(R13_BUILD)/stages/6_final.def $(R13_BUILD)/stages/6_final.gds $(R13_SIGNOFF_CONFIG),do-r13-eco-parasitics)
+
+r13-eco-repair: r13-eco-parasitics
+	$(call eco_if_changed,$(R13_ECO_STAGES)/repair.hash,$(R13_ROUTED_DB) $(filter-out slow fast,$(R13_ECO_SPEF)) $(R13_ECO_INPUTS),do-r13-eco-repair)
+
+r13-eco-route: r13-eco-repair
+	$(call eco_if_changed,$(R13_ECO_STAGES)/route.hash,$(R13_ECO_RESULTS)/eco_1_repair.odb $(R13_ECO_INPUTS),do-r13-eco-route)
+
+r13-eco: r13-eco-route
+	$(call eco_if_changed,$(R13_ECO_STAGES)/final.hash,$(R13_ECO_RESULTS)/eco_2_route.odb $(R13_ECO_INPUTS),do-r13-eco-final)
+
+# the sign-off's extraction of the routed layout, at each corner
+do-r13-eco-parasitics:
+	rm -f $(R13_ECO_STAGES)/repair.hash $(R13_ECO_STAGES)/route.hash $(R13_ECO_STAGES)/final.hash
+	mkdir -p $(R13_ECO_STAGES)
+	signoff run $(R13_SIGNOFF_CONFIG) -D build=$(R13_BUILD) -D layout=$(R13_BUILD) --only parasitics \
+	  --out $(R13_ECO_PARASITICS) -j $(R13_THREADS) > $(R13_ECO_STAGES)/parasitics.log 2>&1 || true
+	tail -3 $(R13_ECO_STAGES)/parasitics.log
+	for spef in $(filter-out slow fast,$(R13_ECO_SPEF)); do \
+	  test -s $$spef || { echo "r13 eco: the sign-off wrote no $$spef"; exit 1; }; \
+	done
+
+# repair on the sign-off's parasitics, legalization and incremental global route
+do-r13-eco-repair:
+	rm -f $(R13_ECO_RESULTS)/eco_* $(R13_ECO_RESULTS)/6_* $(R13_ECO_STAGES)/route.hash $(R13_ECO_STAGES)/final.hash
+	mkdir -p $(R13_ECO_RESULTS) $(R13_ECO_STAGES)
+	ECO_STEP=repair ECO_INPUT=$(R13_ROUTED_DB) ECO_SPEF="$(R13_ECO_SPEF)" \
+	  $(R13_ECO_RUN) RUN_LOG_NAME_STEM=eco_1_repair > $(R13_ECO_STAGES)/repair.log 2>&1 \
+	  || (grep -E "ERROR|Error|eco:" $(R13_ECO_STAGES)/repair.log; false)
+	grep "^eco:" $(R13_ECO_STAGES)/repair.log | grep -v "^eco: moved"
+
+do-r13-eco-route:
+	rm -f $(R13_ECO_RESULTS)/eco_2_* $(R13_ECO_RESULTS)/6_* $(R13_ECO_STAGES)/final.hash
+	ECO_STEP=route ECO_INPUT=$(R13_ECO_RESULTS)/eco_1_repair.odb \
+	  $(R13_ECO_RUN) RUN_LOG_NAME_STEM=eco_2_route > $(R13_ECO_STAGES)/route.log 2>&1 \
+	  || (grep -E "ERROR|Error" $(R13_ECO_STAGES)/route.log; false)
+	grep -E "^eco:|Number of violations" $(R13_ECO_STAGES)/route.log | tail -3
+
+# fill, then the flow's own final report and GDS merge on the filled layout
+do-r13-eco-final:
+	rm -f $(R13_ECO_RESULTS)/6_*
+	ECO_STEP=fill ECO_INPUT=$(R13_ECO_RESULTS)/eco_2_route.odb \
+	  $(R13_ECO_RUN) RUN_LOG_NAME_STEM=eco_3_fill > $(R13_ECO_STAGES)/fill.log 2>&1 \
+	  || (grep -E "ERROR|Error" $(R13_ECO_STAGES)/fill.log; false)
+	$(R13_ECO_ORFS) do-6_report do-gds > $(R13_ECO_STAGES)/final.log 2>&1 \
+	  || (grep -E "ERROR|Error" $(R13_ECO_STAGES)/final.log; false)
+	cp $(R13_ECO_RESULTS)/6_final.def $(R13_ECO_STAGES)/6_final.def
+	cp $(R13_ECO_RESULTS)/6_final.gds $(R13_ECO_STAGES)/6_final.gds
+	cp $(R13_ECO_RESULTS)/6_final.v $(R13_ECO_STAGES)/6_final.v
+
 # The project's own checks on release 1.3's final layout. Its mutant proofs
 # are those of the sign-off's survivors on release 1.3's RTL.
 R13_MUTANT_PATCHES = $(sort $(wildcard tests/cases/mutants_r13/*.patch))
@@ -68,16 +142,19 @@ R13_SIGNOFF_OUT = $(R13_BUILD)/signoff
 R13_CHECKS = $(filter-out mutant-proofs,$(OWN_CHECKS))
 .PHONY: r13-checks r13-signoff r13-views r13-check-views r13-drc-full r13-tile-power
 
-r13-checks: r13-final
+# The checks, the sign-off and the views read the ECO's layout.
+R13_SIGNED_FLOW = $(R13_FLOW) FLOW_BUILD=$(R13_ECO_BUILD)
+
+r13-checks: r13-eco
 	@status=0; \
 	for check in $(R13_CHECKS); do \
-	  $(R13_FLOW) SIGNOFF_CONFIG=$(R13_SIGNOFF_CONFIG) $$check || { echo "$$check: FAIL"; status=1; }; \
+	  $(R13_SIGNED_FLOW) SIGNOFF_CONFIG=$(R13_SIGNOFF_CONFIG) $$check || { echo "$$check: FAIL"; status=1; }; \
 	done; \
 	exit $$status
 
 # Own checks, worst-case runs, re-sort testbench and mutant proofs, then the
 # sign-off run, whose power run the droop estimate reads.
-r13-signoff: r13-final
+r13-signoff: r13-eco
 	@status=0; \
 	$(MAKE) --no-print-directory -f Makefile r13-checks || status=1; \
 	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_BUILD=$(R13_BUILD) MUTANT_RTL=$(R13_SOURCE)/rtl \
@@ -85,39 +162,39 @@ r13-signoff: r13-final
 	$(MAKE) --no-print-directory -f Makefile r13-worst-case || status=1; \
 	$(MAKE) --no-print-directory -f Makefile r13-sort-latency || status=1; \
 	$(MAKE) --no-print-directory -f Makefile r13-equivalence-released || status=1; \
-	signoff run $(R13_SIGNOFF_CONFIG) -D build=$(R13_BUILD) --out $(R13_SIGNOFF_OUT) -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(R13_FLOW) SIGNOFF_OUT=$(R13_SIGNOFF_OUT) DROOP_DIR=$(R13_BUILD)/droop check-droop || status=1; \
-	$(R13_FLOW) SIGNOFF_OUT=$(R13_SIGNOFF_OUT) DROOP_DIR=$(R13_BUILD)/droop tile-power || status=1; \
+	signoff run $(R13_SIGNOFF_CONFIG) -D build=$(R13_BUILD) -D layout=$(R13_ECO_BUILD) --out $(R13_SIGNOFF_OUT) -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(R13_SIGNED_FLOW) SIGNOFF_OUT=$(R13_SIGNOFF_OUT) DROOP_DIR=$(R13_BUILD)/droop check-droop || status=1; \
+	$(R13_SIGNED_FLOW) SIGNOFF_OUT=$(R13_SIGNOFF_OUT) DROOP_DIR=$(R13_BUILD)/droop tile-power || status=1; \
 	exit $$status
 
 # what draws the charge of each tile, on the final layout and the power run
 # of the last r13-signoff
 r13-tile-power:
-	$(R13_FLOW) SIGNOFF_OUT=$(R13_SIGNOFF_OUT) DROOP_DIR=$(R13_BUILD)/droop tile-power
+	$(R13_SIGNED_FLOW) SIGNOFF_OUT=$(R13_SIGNOFF_OUT) DROOP_DIR=$(R13_BUILD)/droop tile-power
 
 # hand-off views of release 1.3, read back against its sign-off run
-r13-views: r13-final
-	$(R13_FLOW) -o final SIGNOFF_CONFIG=$(R13_SIGNOFF_CONFIG) SIGNOFF_OUT=$(R13_SIGNOFF_OUT) views
+r13-views: r13-eco
+	$(R13_SIGNED_FLOW) -o final SIGNOFF_CONFIG=$(R13_SIGNOFF_CONFIG) SIGNOFF_OUT=$(R13_SIGNOFF_OUT) views
 
 r13-check-views:
-	$(R13_FLOW) -o final SIGNOFF_CONFIG=$(R13_SIGNOFF_CONFIG) SIGNOFF_OUT=$(R13_SIGNOFF_OUT) check-views
+	$(R13_SIGNED_FLOW) -o final SIGNOFF_CONFIG=$(R13_SIGNOFF_CONFIG) SIGNOFF_OUT=$(R13_SIGNOFF_OUT) check-views
 
 # the kit's full deck, extra rules included, on release 1.3's final layout
 R13_DRC_FULL_OUT = $(R13_BUILD)/signoff_drc_full
-r13-drc-full: r13-final
+r13-drc-full: r13-eco
 	sed -e 's/^extra_rules = false/extra_rules = true/' -e 's/^design = /patience = 4\ndesign = /' \
 	  $(R13_SIGNOFF_CONFIG) > $(R13_BUILD)/cangw_r13_drc_full.toml
 	grep -q "^extra_rules = true" $(R13_BUILD)/cangw_r13_drc_full.toml
-	signoff run $(R13_BUILD)/cangw_r13_drc_full.toml -D build=$(R13_BUILD) --only drc --out $(R13_DRC_FULL_OUT) -j $(FLOW_THREADS)
+	signoff run $(R13_BUILD)/cangw_r13_drc_full.toml -D build=$(R13_BUILD) -D layout=$(R13_ECO_BUILD) --only drc --out $(R13_DRC_FULL_OUT) -j $(FLOW_THREADS)
 
 # spare islands, their gates and the decap cells over the final layout
 .PHONY: r13-picture
-r13-picture: r13-final
+r13-picture: r13-eco
 	mkdir -p runs
-	$(PICTURE) --def $(R13_BUILD)/stages/6_final.def --spares runs/r13_spares.png
+	$(PICTURE) --def $(R13_ECO_STAGES)/6_final.def --spares runs/r13_spares.png
 
 # the timing of the new gates' enables, a report beside the sign-off's timing
 .PHONY: r13-gate-slack
 r13-gate-slack:
-	CHECK_DB=$(R13_BUILD)/orfs/results/ihp-sg13g2/cangw/base/6_final.odb CANGW_ROOT=$(CURDIR) \
+	CHECK_DB=$(R13_ECO_RESULTS)/6_final.odb CANGW_ROOT=$(CURDIR) \
 	  $(LAYOUT) -threads $(R13_THREADS) scripts/gate_enable_slack.tcl | grep "^gate enable"

@@ -2,14 +2,16 @@ include = "signoff/cangw.limits.toml"
 name = "cangw_r13"
 design = "eco/r13_design.json"
 
-# release 1.3's own build folder
+# release 1.3's own build folder; its final layout is that of the timing
+# ECO on the routed layout, in a folder of its own
 [vars]
 build = "build/r13"
+layout = "build/r13/eco"
 
 [files]
 synth = "$build/synth/cangw.v"
-def = "$build/stages/6_final.def"
-gds = "$build/stages/6_final.gds"
+def = "$layout/stages/6_final.def"
+gds = "$layout/stages/6_final.gds"
 
 [[mode]]
 name = "func"

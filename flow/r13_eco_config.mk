@@ -1,0 +1,26 @@
+# Timing ECO of release 1.3 on its routed layout: release 1.3's settings,
+# and the margins of the repair on the sign-off's parasitics. The changed
+# nets are estimated from their placement until they are routed and
+# extracted again, so setup keeps some margin in hand.
+include $(dir $(lastword $(MAKEFILE_LIST)))r13_config.mk
+
+export CANGW_ECO_SETUP_MARGIN = 0.05
+export CANGW_ECO_HOLD_MARGIN = 0.05
+export CANGW_ECO_SLEW_MARGIN = 10
+export CANGW_ECO_CAP_MARGIN = 10
+
+# Nets on late paths whose driver's slew is over 0.6 ns at the slow corner
+# are repaired to a quarter of the slew limit.
+export CANGW_ECO_PATH_SLEW = 0.6
+export CANGW_ECO_PATH_SLEW_MARGIN = 75
+
+# the final report's hook: release 1.2's, and the strip's spacer cells
+export PRE_FINAL_REPORT_TCL = $(CANGW_FLOW)/r13_fill.tcl
+
+# at most this many cells sized by trial on the worst paths
+export CANGW_ECO_MOST_SIZINGS = 40
+
+# Cells within 10 um of a new or resized cell may move to make room for it;
+# the stage stops if legalization moves any cell more than 20 um.
+export CANGW_ECO_NEIGHBOURHOOD = 10
+export CANGW_ECO_MOST_MOVE = 20
