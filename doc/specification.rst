@@ -419,6 +419,18 @@ switched domain has eight chains on ``clk`` (``scan_in[7:0]`` to
 (``scan_aon_in`` to ``scan_aon_out``). No chain crosses a domain.
 ``scan_out`` is held low whenever ``test_mode`` is low.
 
+The chains are stitched after the first placement. Up to release 1.2 the
+switched flops were cut into eight chains by horizontal bands, each chain
+in serpentine order, so that the northern chains ended far from the
+south edge, where all scan ports stand (x = 1,270 to 1,660 um). Release
+1.3's layout of c0fd876 ended chain 6 on a flop 1.47 mm north of its
+output clamp: the net drew 413 to 455 fF against the flop's Liberty limit
+of 300 fF, and no repeater may stand on it in PD_SW (Power domains,
+Rules). From release 1.3 the flops are cut into eight sectors of equal
+count around the mean place of the scan ports, and each chain runs out
+through one half of its sector and back through the other, in serpentine
+rings of 40 um, so that both ends of every chain lie near the ports.
+
 Power domains
 -------------
 
@@ -1029,11 +1041,83 @@ global routing overflowed. The regions are:
 ================ ===================================== ========================
 Region           Cells                                 Box (um)
 ================ ===================================== ========================
-``front_east``   the front ends of the odd channels    (1,770, 60) to
+``front_east``   the front ends of the odd channels    (1,770, 75.6) to
                  (``g_engine[1].g_context[*]``)        (2,300, 500)
 ``engine_north`` engine 0 (``g_engine[0].u_engine``)   (900, 900) to
                                                        (1,750, 1,350)
 ================ ===================================== ========================
+
+The south-east region starts on the first row above the row that shares
+the strip's rail (75.6 um). The layout of c0fd876 started it at 60 um,
+inside the strip's fence, and the fill cells there became members of
+both, which the sign-off's placement check fails. Three more rules keep
+the regions from breaking others:
+
+- The clock gate of a spare island that lies inside a region joins that
+  region's group, so that it is legalized beside its island. In the
+  layout of c0fd876, 15 island gates were pushed to the region's edge, up
+  to 231 um from their flops.
+- A repeater in a region's group that drives a load in the strip joins the
+  strip like any other repeater (Power domains). In the layout of c0fd876,
+  timing repair put four buffers and inverters on the transmit nets of odd
+  channels into the south-east region's group, and the strip's rule did not
+  see them.
+- A decap or fill cell wholly inside the strip's fence that belongs to no
+  group joins the strip, with its name prefix and its supply.
+
+Timing ECO
+^^^^^^^^^^
+
+The routed repair reads its own extraction, and the sign-off's reads a few
+paths and nets worse: in the layout of c0fd876, one setup path missed by
+0.118 ns (a copy unit source register to its no-match event, four nets of
+150 to 290 fF driven by cells of drive 2) that the repair read at
++0.51 ns, and up to five pins broke the slew or capacitance limits. The
+last stage of release 1.3 is therefore a timing ECO on the routed
+database, on the sign-off's own parasitics of that layout, as a scripted
+stage with a database after each step:
+
+1. The sign-off extracts the routed layout (its parasitics check alone),
+   and the ECO reads its SPEF of the slow and the fast corner.
+2. Fill cells are taken out. Decap cells stay where they are; those that
+   the fill pass placed outside the strip are fixed, since in a trial the
+   room-making of the repair moved one from a row of the strip to a
+   switched row, still on the strip's supply.
+3. Only the nets whose standard-cell pins break a slew or capacitance
+   limit get the slew and capacitance repair (10% margins); every other
+   net is held, since a repair of all nets also rebuilds nets ahead of
+   reset pins, whose new wires it can only estimate (a trial read the
+   reset recovery paths of the spare enable registers at -1.9 ns after
+   it).
+4. Setup: the timing repair, run on these parasitics, took every move
+   back in trials (its own estimate of a changed net reads worse than
+   the extracted wire). Where a late path is slow because a weak driver
+   runs a long wire, each net on a path under 0.05 ns of slack whose
+   driver's slew is over 0.6 ns gets the slew repair to a quarter of the
+   limit, in up to two rounds. Hold is then repaired if it falls under
+   0.05 ns. Last, on the worst path, each driver is tried at every other
+   size of its function, the timer reads the whole design again, and the
+   change that gains most in worst slack, then in total negative slack,
+   without taking hold under 0.05 ns, is kept, up to 40 changes; an
+   unchanged net keeps the sign-off's parasitics through a change of
+   size.
+5. Repeaters on nets into the strip join it (Power domains). New and
+   resized cells, and the cells within 10 um of them, are legalized while
+   every other cell is locked; the stage stops if a cell moves more than
+   20 um, since a trial that legalized an enlarged inverter 1.1 mm away
+   read -1.68 ns at sign-off. Every net whose pins changed or whose cells
+   moved loses its wires and is routed again, by incremental global
+   routing and the detailed router, with antenna repair as in the flow.
+6. Fill, the strip's spacer cells (as above), the final report and the
+   GDS.
+
+The first trial, on the layout of c0fd876 (slew repair alone), added 17
+cells, resized 11, rerouted about 670 nets in under two minutes, and the
+sign-off read setup at +0.094 ns on the result, from -0.118 ns. Its slew
+and load misses stayed: they lie on the net from the last flop of chain 6
+to its output clamp, which no repair may buffer, and which the chains cut
+by sectors remove (Resets and scan). The figures of release 1.3's own ECO
+stand in its record.
 
 Budgets
 -------
