@@ -90,3 +90,37 @@ rules and ended with no marker in 74 min::
 The latch-up rules LU.c and LU.c1, which took 3 h 26 min on release 1.1's
 layout, took 24 min here. The cause of the shorter run was not looked
 into.
+
+Release 1.3
+-----------
+
+``make drc-full`` ran on release 1.3's final layout of c0fd876, in the
+checkout and build of that commit's clean ``make signoff``, from 06:15 at
+the start of a session, with six threads. It shared the machine with the layout and ECO
+runs of that session, on four to eight threads.
+
+==================================== =========================
+Part of the deck                     Release 1.3 layout
+                                     (c0fd876)
+==================================== =========================
+main rules, wells                    9 min, 0 markers
+main rules, front end (tiled)        15 min, 0 markers
+main rules, back end (tiled)         16 min, 0 markers
+extra, LU.a                          15 min, 0 markers
+extra, LU.d                          31 min, 0 markers
+extra, LU.d1                         30 min, 0 markers
+extra, metal, via and slot rules     19 min, 0 markers
+extra, LU.c and LU.c1                26 min, 0 markers
+extra, the remaining rules           70 min, 0 markers
+==================================== =========================
+
+Times run from each part's own start to its report. The deck ran 862
+rules and ended with no marker; the target took 1 h 19 min::
+
+   PASS  drc          3 of 3 items passed, 4704 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+Release 1.3's final layout changed after that run (the south-east region's
+edge, scan chains by sectors and the timing ECO); the deck on the new
+final layout is recorded in the record of release 1.3 (runs/release_1_3.rst).

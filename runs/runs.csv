@@ -62,3 +62,4 @@ handoff_1_3,c0fd876,hand-off views,-0.120,,0.106,,,,4664233,make handoff and che
 release_1_3,c0fd876,sign-off (release run),-0.118,-0.118,0.106,,0,110093,4664233,signoff run --release on build/r13 (the clean run's final DEF byte for byte): SIGNOFF FAIL cangw_r13 (27 passed; failed mutants placement slack electrical; lock goals record frozen pass); see release_1_3.rst
 bench_time_1_3,c0fd876,testbench (design and bench only),,,,,,,,ten runs one after the other in one loaded session: release 1.2 47 s; engine gates alone 51 s; front-end host and counter gates alone 57 s; release 1.3 62 s (bench-time stays open)
 mutants_patience_1_3,c0fd876,mutants with patience 3 (trial),,,,,,,,25 of 30 caught as with patience 1; survivor 30 (a stage-2 gate enable's reset term) still undecided by the sign-off; proved equal by make mutant-proofs (tests/cases/mutants_r13); pending row cangw_r13:mutants:all
+drc_full_1_3,c0fd876,DRC extra rules (six threads),,,,,0,,4664233,release 1.3's layout of c0fd876: PASS with no marker in 79 min (862 rules); see drc_full.rst
