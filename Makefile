@@ -31,7 +31,7 @@ function: r13-source
 	signoff run $(NEWEST_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # what every landing must pass
-ci: function r13-sort-latency r13-worst-case r13-place r13-check-placed r13-equivalence-placed r13-early r13-equivalence-released
+ci: function r13-sort-latency r13-worst-case r13-place r13-check-placed r13-check-placed-bad-input r13-equivalence-placed r13-early r13-equivalence-released
 
 # The newest release is signed off and handed off. Each release keeps a
 # target that rebuilds it from the committed files and signs it off.

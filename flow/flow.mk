@@ -50,7 +50,7 @@ define run_if_changed
 	fi
 endef
 
-.PHONY: synth floorplan place-stage place cts grt route final early equivalence-placed check-placed placed-picture
+.PHONY: synth floorplan place-stage place cts grt route final early equivalence-placed check-placed check-placed-bad-input placed-picture
 .PHONY: do-synth do-floorplan do-place do-cts do-grt do-route do-final
 
 synth:
@@ -133,6 +133,20 @@ equivalence-placed: place
 check-placed: place
 	FLOW_CONFIG=flow/config.mk CHECK_DB=$(ORFS_RESULTS)/3_place.odb CHECK_SDC=$(FLOW_SDC) CHECK_SYNTH_AREA=$$(awk '$$1 == "area" {print $$2}' $(SYNTH_DIR)/results.txt) \
 	  $(LAYOUT) -threads $(FLOW_THREADS) scripts/check_placed.tcl
+
+# the same check on a copy of the placed database with one scan flop's
+# enable cut from scan_en, which it must fail
+check-placed-bad-input: place
+	mkdir -p $(FLOW_BUILD)/bad_input
+	CHECK_DB=$(ORFS_RESULTS)/3_place.odb BAD_DB=$(abspath $(FLOW_BUILD)/bad_input/3_place.odb) \
+	  $(LAYOUT) scripts/check_placed_bad_input.tcl | grep "^bad input"
+	if FLOW_CONFIG=flow/config.mk CHECK_DB=$(abspath $(FLOW_BUILD)/bad_input/3_place.odb) CHECK_SDC=$(FLOW_SDC) \
+	  CHECK_SYNTH_AREA=$$(awk '$$1 == "area" {print $$2}' $(SYNTH_DIR)/results.txt) \
+	  $(LAYOUT) -threads $(FLOW_THREADS) scripts/check_placed.tcl > $(FLOW_BUILD)/bad_input/check_placed.log 2>&1; then \
+	  echo "check-placed-bad-input: FAIL, the check passed a flop without its scan enable"; exit 1; \
+	fi
+	grep "does not take its enable from scan_en" $(FLOW_BUILD)/bad_input/check_placed.log
+	@echo "check-placed-bad-input: the check fails, as it must"
 
 # layout pictures: the tools' LEF views give the cell and macro sizes
 PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \

@@ -14,7 +14,7 @@ R13_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk FLOW_BUILD=$(R13_BUILD) 
 	FREE_CLOCK_LIST=scripts/r13_free_clock_registers.txt SPARE_ARGS=--island-gates
 
 .PHONY: r13-source r13-synth r13-floorplan r13-place r13-cts r13-grt r13-route r13-final
-.PHONY: r13-check-placed r13-equivalence-placed r13-early r13-equivalence-released
+.PHONY: r13-check-placed r13-check-placed-bad-input r13-equivalence-placed r13-early r13-equivalence-released
 
 # The copy is replaced only when its content changes, since other runs may
 # be reading it.
@@ -37,7 +37,7 @@ r13-synth r13-floorplan: r13-source
 r13-place r13-cts r13-grt r13-route r13-final: r13-source r12-released-pins
 	$(R13_FLOW) $(patsubst r13-%,%,$@)
 
-r13-check-placed r13-equivalence-placed: r13-source r12-released-pins
+r13-check-placed r13-check-placed-bad-input r13-equivalence-placed: r13-source r12-released-pins
 	$(R13_FLOW) $(patsubst r13-%,%,$@)
 
 r13-early: r13-place

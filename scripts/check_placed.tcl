@@ -387,11 +387,13 @@ foreach {in_port out_port domain clock} $chains {
   }
   puts "chain $in_port: [llength $flops] flops"
 }
-# through buffers and an even number of inverters to the port
+# through buffers and an even number of inverters to the port; the bound
+# only ends the walk, and release 1.3's placement reaches some flops through
+# 32 repair buffers on scan_en
 proc from_port {iterm port} {
   set net [$iterm getNet]
   set inverted 0
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 128 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $port} {
         return [expr {!$inverted}]
