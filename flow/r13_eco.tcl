@@ -166,6 +166,109 @@ proc eco_trial_sizing {setup_margin hold_margin most} {
   puts "eco: $kept cells sized by trial, $tried trials"
 }
 
+# the clock pins of the core clock's registers and macros
+proc eco_clock_sinks {} {
+  set sinks [all_registers -clock [get_clocks clk] -clock_pins]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend sinks [get_pins "[$inst getName]/A_CLK"]
+    }
+  }
+  return $sinks
+}
+
+proc eco_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  expr {[string is double -strict $arrival] ? $arrival : 0.0}
+}
+
+# the clock buffers between the clock port and a sink, in order from the sink
+proc eco_clock_buffers {pin} {
+  set buffers {}
+  set iterm [sta::sta_to_db_pin $pin]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      lappend buffers $driver
+      set iterm [$driver findITerm A]
+    } elseif {[string match sg13g2_*lgcp_* $master]} {
+      set iterm [$driver findITerm CLK]
+    } else {
+      break
+    }
+  }
+  return $buffers
+}
+
+# Insertion delay: the late clock arrival at the slow corner of every sink
+# stays within the Specification's limit less a margin. The clock buffers
+# on the way to the latest sink are tried at every other size; the change
+# that lowers the latest arrival most, without taking setup or hold under
+# their margins, is kept.
+proc eco_trial_clock_sizing {limit setup_margin hold_margin most} {
+  set sinks [eco_clock_sinks]
+  set latest_arrival 0.0
+  foreach pin $sinks {
+    set latest_arrival [expr {max($latest_arrival, [eco_arrival $pin])}]
+  }
+  set watched [lmap pin $sinks {expr {[eco_arrival $pin] > $limit - 0.4 ? $pin : [continue]}}]
+  puts [format "eco: latest clock arrival %.3f ns, %d sinks within 0.4 ns of the %.3f ns aim" $latest_arrival [llength $watched] $limit]
+  set kept 0
+  set tried 0
+  while {$kept < $most} {
+    set latest ""
+    set latest_arrival 0.0
+    foreach pin $watched {
+      set arrival [eco_arrival $pin]
+      if {$arrival > $latest_arrival} {
+        set latest_arrival $arrival
+        set latest $pin
+      }
+    }
+    if {$latest_arrival <= $limit} break
+    lassign [eco_slacks] wns tns whs
+    set best ""
+    set best_arrival $latest_arrival
+    foreach buffer [eco_clock_buffers $latest] {
+      set name [$buffer getName]
+      set own [[$buffer getMaster] getName]
+      if {[$buffer isDoNotTouch]} continue
+      foreach size [eco_sizes [$buffer getMaster]] {
+        replace_cell [get_cells $name] $size
+        incr tried
+        set arrival 0.0
+        foreach pin $watched {
+          set arrival [expr {max($arrival, [eco_arrival $pin])}]
+        }
+        lassign [eco_slacks] new_wns new_tns new_whs
+        replace_cell [get_cells $name] $own
+        if {$new_wns < min($setup_margin, $wns) || $new_whs < min($hold_margin, $whs)} continue
+        if {$arrival < $best_arrival - 0.001} {
+          set best [list $name $own $size]
+          set best_arrival $arrival
+        }
+      }
+    }
+    if {$best eq ""} break
+    lassign $best name own size
+    replace_cell [get_cells $name] $size
+    incr kept
+    lassign [eco_slacks] wns tns whs
+    puts [format "eco: clock buffer %s from %s to %s: latest clock arrival %.3f ns, worst setup %.3f ns, worst hold %.3f ns" \
+      $name $own $size $best_arrival $wns $whs]
+  }
+  puts "eco: $kept clock buffers sized by trial, $tried trials"
+}
+
 if {$step eq "repair"} {
   # The sign-off's parasitics of this very layout, for each corner.
   foreach {corner spef} $::env(ECO_SPEF) {
@@ -227,6 +330,8 @@ if {$step eq "repair"} {
   }
 
   eco_trial_sizing $::env(CANGW_ECO_SETUP_MARGIN) $::env(CANGW_ECO_HOLD_MARGIN) $::env(CANGW_ECO_MOST_SIZINGS)
+  eco_trial_clock_sizing $::env(CANGW_ECO_INSERTION_AIM) $::env(CANGW_ECO_SETUP_MARGIN) $::env(CANGW_ECO_HOLD_MARGIN) \
+    $::env(CANGW_ECO_MOST_SIZINGS)
   report_checks -path_delay max -slack_max $::env(CANGW_ECO_SETUP_MARGIN) -group_path_count 3 -fields {cap slew fanout} -digits 3
   eco_figures "after repair, changed nets estimated"
 

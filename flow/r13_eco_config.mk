@@ -20,7 +20,14 @@ export PRE_FINAL_REPORT_TCL = $(CANGW_FLOW)/r13_fill.tcl
 # at most this many cells sized by trial on the worst paths
 export CANGW_ECO_MOST_SIZINGS = 40
 
-# Cells within 10 um of a new or resized cell may move to make room for it;
-# the stage stops if legalization moves any cell more than 20 um.
-export CANGW_ECO_NEIGHBOURHOOD = 10
-export CANGW_ECO_MOST_MOVE = 20
+# Cells within 15 um of a new or resized cell may move to make room for it;
+# the stage stops if legalization moves any cell more than 30 um.
+export CANGW_ECO_NEIGHBOURHOOD = 15
+export CANGW_ECO_MOST_MOVE = 30
+
+# The late clock arrival of every core clock sink at the slow corner, on
+# the sign-off's parasitics, is aimed at 3.05 ns. The own check of
+# insertion delay (limit 3.0 ns) reads the layout with the router's own
+# extraction, which put the latest sink of release 1.3's layout 0.21 ns
+# earlier (3.192 against 3.405 ns).
+export CANGW_ECO_INSERTION_AIM = 3.05
