@@ -63,76 +63,92 @@ r13-worst-case:
 # Timing ECO on the routed layout. The sign-off's extraction reads a few
 # paths and nets worse than the routed repair's own, so the sign-off's
 # parasitics of the routed layout are taken first, and the ECO repairs on
-# them. Its build folder holds the signed-off layout: stages/6_final.* and
-# the flow's database, as a stage's results. Each step reruns only when the
-# content of its inputs changes.
-R13_ECO_BUILD = $(R13_BUILD)/eco
-R13_ECO_STAGES = $(R13_ECO_BUILD)/stages
-R13_ECO_WORK = $(abspath $(R13_ECO_BUILD)/orfs)
-R13_ECO_RESULTS = $(R13_ECO_WORK)/results/ihp-sg13g2/cangw/base
-R13_ROUTED_DB = $(abspath $(R13_BUILD))/orfs/results/ihp-sg13g2/cangw/base/6_final.odb
-R13_ECO_PARASITICS = $(R13_BUILD)/eco_parasitics
-R13_ECO_SPEF = slow $(abspath $(R13_ECO_PARASITICS))/parasitics/slow_1p08V_125C.spef \
-	fast $(abspath $(R13_ECO_PARASITICS))/parasitics/fast_1p32V_m40C.spef
-R13_ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/r13_eco_config.mk) \
-	WORK_HOME=$(R13_ECO_WORK) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(R13_THREADS)
-R13_ECO_RUN = $(R13_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/r13_eco.tcl)
+# them. A round cannot see the wires of the nets that it changes or whose
+# cells it moves until they are routed, so a second round repairs the first
+# one's result on its own sign-off parasitics. Each round's build folder
+# holds its layout: stages/6_final.* and the flow's database, as a stage's
+# results; the second round's is the signed-off layout. Each step reruns
+# only when the content of its inputs changes.
 R13_ECO_INPUTS = flow/r13_eco.tcl flow/config.mk flow/r12_config.mk flow/r13_config.mk flow/r13_eco_config.mk \
 	flow/domains.tcl flow/eco.tcl flow/fastroute.tcl flow/r12_fill.tcl flow/r13_fill.tcl flow/fill.tcl $(CONSTRAINTS)
 
-.PHONY: r13-eco r13-eco-parasitics r13-eco-repair r13-eco-route
-.PHONY: do-r13-eco-parasitics do-r13-eco-repair do-r13-eco-route do-r13-eco-final
+# one round: $(1) its name, $(2) the build folder of its input layout,
+# $(3) the target that makes that layout
+define R13_ECO_ROUND
+R13_$(1)_BUILD = $$(R13_BUILD)/$(1)
+R13_$(1)_STAGES = $$(R13_$(1)_BUILD)/stages
+R13_$(1)_WORK = $$(abspath $$(R13_$(1)_BUILD)/orfs)
+R13_$(1)_RESULTS = $$(R13_$(1)_WORK)/results/ihp-sg13g2/cangw/base
+R13_$(1)_INPUT_DB = $$(abspath $(2))/orfs/results/ihp-sg13g2/cangw/base/6_final.odb
+R13_$(1)_PARASITICS = $$(R13_BUILD)/$(1)_parasitics
+R13_$(1)_SPEF = slow $$(abspath $$(R13_$(1)_PARASITICS))/parasitics/slow_1p08V_125C.spef \
+	fast $$(abspath $$(R13_$(1)_PARASITICS))/parasitics/fast_1p32V_m40C.spef
+R13_$(1)_ORFS = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile DESIGN_CONFIG=$$(abspath flow/r13_eco_config.mk) \
+	WORK_HOME=$$(R13_$(1)_WORK) OPENROAD_EXE=$$(LAYOUT_EXE) NUM_CORES=$$(R13_THREADS)
+R13_$(1)_RUN = $$(R13_$(1)_ORFS) run RUN_SCRIPT=$$(abspath flow/r13_eco.tcl)
 
-r13-eco-parasitics: r13-final
-	$(call eco_if_changed,$(R13_ECO_STAGES)/parasitics.hash,$(R13_BUILD)/stages/6_final.def $(R13_BUILD)/stages/6_final.gds $(R13_SIGNOFF_CONFIG),do-r13-eco-parasitics)
+.PHONY: r13-$(1) r13-$(1)-parasitics r13-$(1)-repair r13-$(1)-route
+.PHONY: do-r13-$(1)-parasitics do-r13-$(1)-repair do-r13-$(1)-route do-r13-$(1)-final
 
-r13-eco-repair: r13-eco-parasitics
-	$(call eco_if_changed,$(R13_ECO_STAGES)/repair.hash,$(R13_ROUTED_DB) $(filter-out slow fast,$(R13_ECO_SPEF)) $(R13_ECO_INPUTS),do-r13-eco-repair)
+r13-$(1)-parasitics: $(3)
+	$$(call eco_if_changed,$$(R13_$(1)_STAGES)/parasitics.hash,$(2)/stages/6_final.def $(2)/stages/6_final.gds $$(R13_SIGNOFF_CONFIG),do-r13-$(1)-parasitics)
 
-r13-eco-route: r13-eco-repair
-	$(call eco_if_changed,$(R13_ECO_STAGES)/route.hash,$(R13_ECO_RESULTS)/eco_1_repair.odb $(R13_ECO_INPUTS),do-r13-eco-route)
+r13-$(1)-repair: r13-$(1)-parasitics
+	$$(call eco_if_changed,$$(R13_$(1)_STAGES)/repair.hash,$$(R13_$(1)_INPUT_DB) $$(filter-out slow fast,$$(R13_$(1)_SPEF)) $$(R13_ECO_INPUTS),do-r13-$(1)-repair)
 
-r13-eco: r13-eco-route
-	$(call eco_if_changed,$(R13_ECO_STAGES)/final.hash,$(R13_ECO_RESULTS)/eco_2_route.odb $(R13_ECO_INPUTS),do-r13-eco-final)
+r13-$(1)-route: r13-$(1)-repair
+	$$(call eco_if_changed,$$(R13_$(1)_STAGES)/route.hash,$$(R13_$(1)_RESULTS)/eco_1_repair.odb $$(R13_ECO_INPUTS),do-r13-$(1)-route)
 
-# the sign-off's extraction of the routed layout, at each corner
-do-r13-eco-parasitics:
-	rm -f $(R13_ECO_STAGES)/repair.hash $(R13_ECO_STAGES)/route.hash $(R13_ECO_STAGES)/final.hash
-	mkdir -p $(R13_ECO_STAGES)
-	signoff run $(R13_SIGNOFF_CONFIG) -D build=$(R13_BUILD) -D layout=$(R13_BUILD) --only parasitics \
-	  --out $(R13_ECO_PARASITICS) -j $(R13_THREADS) > $(R13_ECO_STAGES)/parasitics.log 2>&1 || true
-	tail -3 $(R13_ECO_STAGES)/parasitics.log
-	for spef in $(filter-out slow fast,$(R13_ECO_SPEF)); do \
-	  test -s $$spef || { echo "r13 eco: the sign-off wrote no $$spef"; exit 1; }; \
+r13-$(1): r13-$(1)-route
+	$$(call eco_if_changed,$$(R13_$(1)_STAGES)/final.hash,$$(R13_$(1)_RESULTS)/eco_2_route.odb $$(R13_ECO_INPUTS),do-r13-$(1)-final)
+
+# the sign-off's extraction of the input layout, at each corner
+do-r13-$(1)-parasitics:
+	rm -f $$(R13_$(1)_STAGES)/repair.hash $$(R13_$(1)_STAGES)/route.hash $$(R13_$(1)_STAGES)/final.hash
+	mkdir -p $$(R13_$(1)_STAGES)
+	signoff run $$(R13_SIGNOFF_CONFIG) -D build=$$(R13_BUILD) -D layout=$(2) --only parasitics \
+	  --out $$(R13_$(1)_PARASITICS) -j $$(R13_THREADS) > $$(R13_$(1)_STAGES)/parasitics.log 2>&1 || true
+	tail -3 $$(R13_$(1)_STAGES)/parasitics.log
+	for spef in $$(filter-out slow fast,$$(R13_$(1)_SPEF)); do \
+	  test -s $$$$spef || { echo "r13 $(1): the sign-off wrote no $$$$spef"; exit 1; }; \
 	done
 
 # repair on the sign-off's parasitics, legalization and incremental global route
-do-r13-eco-repair:
-	rm -f $(R13_ECO_RESULTS)/eco_* $(R13_ECO_RESULTS)/6_* $(R13_ECO_STAGES)/route.hash $(R13_ECO_STAGES)/final.hash
-	mkdir -p $(R13_ECO_RESULTS) $(R13_ECO_STAGES)
-	ECO_STEP=repair ECO_INPUT=$(R13_ROUTED_DB) ECO_SPEF="$(R13_ECO_SPEF)" \
-	  $(R13_ECO_RUN) RUN_LOG_NAME_STEM=eco_1_repair > $(R13_ECO_STAGES)/repair.log 2>&1 \
-	  || (grep -E "ERROR|Error|eco:" $(R13_ECO_STAGES)/repair.log; false)
-	grep "^eco:" $(R13_ECO_STAGES)/repair.log | grep -v "^eco: moved"
+do-r13-$(1)-repair:
+	rm -f $$(R13_$(1)_RESULTS)/eco_* $$(R13_$(1)_RESULTS)/6_* $$(R13_$(1)_STAGES)/route.hash $$(R13_$(1)_STAGES)/final.hash
+	mkdir -p $$(R13_$(1)_RESULTS) $$(R13_$(1)_STAGES)
+	ECO_STEP=repair ECO_INPUT=$$(R13_$(1)_INPUT_DB) ECO_SPEF="$$(R13_$(1)_SPEF)" \
+	  $$(R13_$(1)_RUN) RUN_LOG_NAME_STEM=eco_1_repair > $$(R13_$(1)_STAGES)/repair.log 2>&1 \
+	  || (grep -E "ERROR|Error|eco:" $$(R13_$(1)_STAGES)/repair.log; false)
+	grep "^eco:" $$(R13_$(1)_STAGES)/repair.log | grep -v "^eco: moved"
 
-do-r13-eco-route:
-	rm -f $(R13_ECO_RESULTS)/eco_2_* $(R13_ECO_RESULTS)/6_* $(R13_ECO_STAGES)/final.hash
-	ECO_STEP=route ECO_INPUT=$(R13_ECO_RESULTS)/eco_1_repair.odb \
-	  $(R13_ECO_RUN) RUN_LOG_NAME_STEM=eco_2_route > $(R13_ECO_STAGES)/route.log 2>&1 \
-	  || (grep -E "ERROR|Error" $(R13_ECO_STAGES)/route.log; false)
-	grep -E "^eco:|Number of violations" $(R13_ECO_STAGES)/route.log | tail -3
+do-r13-$(1)-route:
+	rm -f $$(R13_$(1)_RESULTS)/eco_2_* $$(R13_$(1)_RESULTS)/6_* $$(R13_$(1)_STAGES)/final.hash
+	ECO_STEP=route ECO_INPUT=$$(R13_$(1)_RESULTS)/eco_1_repair.odb \
+	  $$(R13_$(1)_RUN) RUN_LOG_NAME_STEM=eco_2_route > $$(R13_$(1)_STAGES)/route.log 2>&1 \
+	  || (grep -E "ERROR|Error" $$(R13_$(1)_STAGES)/route.log; false)
+	grep -E "^eco:|Number of violations" $$(R13_$(1)_STAGES)/route.log | tail -3
 
 # fill, then the flow's own final report and GDS merge on the filled layout
-do-r13-eco-final:
-	rm -f $(R13_ECO_RESULTS)/6_*
-	ECO_STEP=fill ECO_INPUT=$(R13_ECO_RESULTS)/eco_2_route.odb \
-	  $(R13_ECO_RUN) RUN_LOG_NAME_STEM=eco_3_fill > $(R13_ECO_STAGES)/fill.log 2>&1 \
-	  || (grep -E "ERROR|Error" $(R13_ECO_STAGES)/fill.log; false)
-	$(R13_ECO_ORFS) do-6_report do-gds > $(R13_ECO_STAGES)/final.log 2>&1 \
-	  || (grep -E "ERROR|Error" $(R13_ECO_STAGES)/final.log; false)
-	cp $(R13_ECO_RESULTS)/6_final.def $(R13_ECO_STAGES)/6_final.def
-	cp $(R13_ECO_RESULTS)/6_final.gds $(R13_ECO_STAGES)/6_final.gds
-	cp $(R13_ECO_RESULTS)/6_final.v $(R13_ECO_STAGES)/6_final.v
+do-r13-$(1)-final:
+	rm -f $$(R13_$(1)_RESULTS)/6_*
+	ECO_STEP=fill ECO_INPUT=$$(R13_$(1)_RESULTS)/eco_2_route.odb \
+	  $$(R13_$(1)_RUN) RUN_LOG_NAME_STEM=eco_3_fill > $$(R13_$(1)_STAGES)/fill.log 2>&1 \
+	  || (grep -E "ERROR|Error" $$(R13_$(1)_STAGES)/fill.log; false)
+	$$(R13_$(1)_ORFS) do-6_report do-gds > $$(R13_$(1)_STAGES)/final.log 2>&1 \
+	  || (grep -E "ERROR|Error" $$(R13_$(1)_STAGES)/final.log; false)
+	cp $$(R13_$(1)_RESULTS)/6_final.def $$(R13_$(1)_STAGES)/6_final.def
+	cp $$(R13_$(1)_RESULTS)/6_final.gds $$(R13_$(1)_STAGES)/6_final.gds
+	cp $$(R13_$(1)_RESULTS)/6_final.v $$(R13_$(1)_STAGES)/6_final.v
+endef
+
+$(eval $(call R13_ECO_ROUND,eco,$(R13_BUILD),r13-final))
+$(eval $(call R13_ECO_ROUND,eco2,$(R13_BUILD)/eco,r13-eco))
+
+# the signed-off layout: the second round's
+R13_ECO_BUILD = $(R13_eco2_BUILD)
+R13_ECO_STAGES = $(R13_eco2_STAGES)
+R13_ECO_RESULTS = $(R13_eco2_RESULTS)
 
 # The project's own checks on release 1.3's final layout. Its mutant proofs
 # are those of the sign-off's survivors on release 1.3's RTL.
@@ -145,7 +161,7 @@ R13_CHECKS = $(filter-out mutant-proofs,$(OWN_CHECKS))
 # The checks, the sign-off and the views read the ECO's layout.
 R13_SIGNED_FLOW = $(R13_FLOW) FLOW_BUILD=$(R13_ECO_BUILD)
 
-r13-checks: r13-eco
+r13-checks: r13-eco2
 	@status=0; \
 	for check in $(R13_CHECKS); do \
 	  $(R13_SIGNED_FLOW) SIGNOFF_CONFIG=$(R13_SIGNOFF_CONFIG) $$check || { echo "$$check: FAIL"; status=1; }; \
@@ -154,7 +170,7 @@ r13-checks: r13-eco
 
 # Own checks, worst-case runs, re-sort testbench and mutant proofs, then the
 # sign-off run, whose power run the droop estimate reads.
-r13-signoff: r13-eco
+r13-signoff: r13-eco2
 	@status=0; \
 	$(MAKE) --no-print-directory -f Makefile r13-checks || status=1; \
 	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_BUILD=$(R13_BUILD) MUTANT_RTL=$(R13_SOURCE)/rtl \
@@ -173,7 +189,7 @@ r13-tile-power:
 	$(R13_SIGNED_FLOW) SIGNOFF_OUT=$(R13_SIGNOFF_OUT) DROOP_DIR=$(R13_BUILD)/droop tile-power
 
 # hand-off views of release 1.3, read back against its sign-off run
-r13-views: r13-eco
+r13-views: r13-eco2
 	$(R13_SIGNED_FLOW) -o final SIGNOFF_CONFIG=$(R13_SIGNOFF_CONFIG) SIGNOFF_OUT=$(R13_SIGNOFF_OUT) views
 
 r13-check-views:
@@ -181,7 +197,7 @@ r13-check-views:
 
 # the kit's full deck, extra rules included, on release 1.3's final layout
 R13_DRC_FULL_OUT = $(R13_BUILD)/signoff_drc_full
-r13-drc-full: r13-eco
+r13-drc-full: r13-eco2
 	sed -e 's/^extra_rules = false/extra_rules = true/' -e 's/^design = /patience = 4\ndesign = /' \
 	  $(R13_SIGNOFF_CONFIG) > $(R13_BUILD)/cangw_r13_drc_full.toml
 	grep -q "^extra_rules = true" $(R13_BUILD)/cangw_r13_drc_full.toml
@@ -189,7 +205,7 @@ r13-drc-full: r13-eco
 
 # spare islands, their gates and the decap cells over the final layout
 .PHONY: r13-picture
-r13-picture: r13-eco
+r13-picture: r13-eco2
 	mkdir -p runs
 	$(PICTURE) --def $(R13_ECO_STAGES)/6_final.def --spares runs/r13_spares.png
 

@@ -2,11 +2,11 @@ include = "signoff/cangw.limits.toml"
 name = "cangw_r13"
 design = "eco/r13_design.json"
 
-# release 1.3's own build folder; its final layout is that of the timing
-# ECO on the routed layout, in a folder of its own
+# release 1.3's own build folder; its final layout is that of the second
+# round of the timing ECO on the routed layout, in a folder of its own
 [vars]
 build = "build/r13"
-layout = "build/r13/eco"
+layout = "build/r13/eco2"
 
 [files]
 synth = "$build/synth/cangw.v"
