@@ -42,8 +42,11 @@ Release      Change seen at the ports and registers
 1.3          No change at the ports or registers. Each spare island
              gains a clock gate and an enable register (Spare cells),
              and the enable registers add one stage to a chain each.
-             The chain lengths are given in the README's table of
-             targets.
+             The switched chains are cut by sectors around the scan
+             ports instead of bands (Specification, Resets and scan),
+             so each of ``scan_in[7:0]`` holds 1,570 flops in a new
+             order, and that of ``scan_aon_in`` 694; a tester's
+             patterns are generated anew from the hand-off netlist.
 ============ ============================================================
 
 Software that reads ``CNT_NO_SLOT`` as a count of slot shortage alone must

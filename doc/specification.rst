@@ -1101,15 +1101,35 @@ stage with a database after each step:
    without taking hold under 0.05 ns, is kept, up to 40 changes; an
    unchanged net keeps the sign-off's parasitics through a change of
    size.
-5. Repeaters on nets into the strip join it (Power domains). New and
-   resized cells, and the cells within 10 um of them, are legalized while
+5. Insertion delay: the clock buffers on the way to the core clock sink
+   with the latest late arrival are tried in the same way, and the change
+   that lowers the latest arrival most, without taking setup or hold
+   under their margins, is kept, until every sink arrives within 3.05 ns
+   on the sign-off's parasitics or no size gains. The own check of
+   insertion delay (limit 3.0 ns, Budgets) reads the layout with the
+   router's extraction, which put the latest sink of the layout of
+   63646e0 at 3.192 ns where the sign-off's parasitics put it at
+   3.405 ns.
+6. Repeaters on nets into the strip join it (Power domains). New and
+   resized cells, and the cells within 15 um of them, are legalized while
    every other cell is locked; the stage stops if a cell moves more than
-   20 um, since a trial that legalized an enlarged inverter 1.1 mm away
+   30 um, since a trial that legalized an enlarged inverter 1.1 mm away
    read -1.68 ns at sign-off. Every net whose pins changed or whose cells
    moved loses its wires and is routed again, by incremental global
    routing and the detailed router, with antenna repair as in the flow.
-6. Fill, the strip's spacer cells (as above), the final report and the
+7. Fill, the strip's spacer cells (as above), the final report and the
    GDS.
+
+A round reads the sign-off's parasitics only on the nets that it leaves as
+they are: a changed net is estimated, and a net whose cells legalization
+moved keeps its old wires in the timer until it is routed again. After the
+clock buffers were sized on the layout of 3b30890, the sign-off read
+-0.137 ns on a path into an engine 0 context register that the round had
+read at +0.301 ns, through a net whose wire routing had taken from 63 to
+94 fF, since legalization had moved one of its cells. The
+stage therefore runs twice, the second round on the sign-off's parasitics
+of the first round's result, and the second round's layout is the
+signed-off one.
 
 The first trial, on the layout of c0fd876 (slew repair alone), added 17
 cells, resized 11, rerouted about 670 nets in under two minutes, and the
