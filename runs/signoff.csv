@@ -54,16 +54,16 @@ cangw_r13,bench_cycles,77821
 cangw_r13,bench_data_phase_mbps,128
 cangw_r13,bench_steady_end_ns,578463
 cangw_r13,bench_steady_start_ns,74463
-cangw_r13,cell_area_um2,1.73225e+06
+cangw_r13,cell_area_um2,1.73436e+06
 cangw_r13,core_area_um2,4.56361e+06
 cangw_r13,die_area_um2,4.66423e+06
 cangw_r13,excepted_endpoints,21890
 cangw_r13,exceptions,19
-cangw_r13,hold_slack_ns,0.106228
+cangw_r13,hold_slack_ns,0.086865
 cangw_r13,max_delays_ns,27.5
 cangw_r13,period_ns,7.5
-cangw_r13,power_mw,29.0856
-cangw_r13,setup_slack_ns,-0.118444
+cangw_r13,power_mw,29.2189
+cangw_r13,setup_slack_ns,0.0084
 cangw_r13,synth_cells,82560
 cangw_r13,timed_endpoints,114077
-cangw_r13,wire_length_um,9.99627e+06
+cangw_r13,wire_length_um,9.80698e+06
