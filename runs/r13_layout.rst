@@ -105,8 +105,125 @@ and 1 to 5 over the load limit at each corner::
 
 The first is the input of a buffer in the always-on strip, on a net of
 the strip, which the routed repair holds so that it puts no switched cell
-on it. The repair cut its own margins on
-load and slew to 8% because the SRAM outputs' limits would take in more
-than 900 pins. These stay open (``signoff/pending``) until an ECO stage
-repairs the routed layout on the sign-off's parasitics, which release 1.3
-does not have.
+on it. The repair cut its own margins on load and slew to 8% because the
+SRAM outputs' limits would take in more than 900 pins. In the layout of
+c0fd876 these stayed open.
+
+Layout fixes and the timing ECO
+-------------------------------
+
+The next session changed the layout stages of release 1.3 only
+(b4b1092, 8f727e0; Specification, Power of release 1.3, Timing ECO, and
+Resets and scan). Each change answers a failure of the clean ``make
+signoff`` of c0fd876:
+
+======================================= =========================================================
+Failure in the layout of c0fd876         Cause and change
+======================================= =========================================================
+placement legality: 700 fill cells       the south-east region started at 60 um, inside the strip's
+``u_aon.FILLER_*`` outside their          fence (11.3 to 72.5 um), so fill cells there became members
+region                                   of both; it now starts at 75.6 um
+clock gate placement: 15 island gates    an island inside a region is fixed, but its movable gate was
+up to 231 um from their flops            kept out of the region; the gate now joins the region
+domain placement: 4 switched cells       repair put buffers on the transmit nets of odd channels into
+drive the strip                          the south-east region's group, which the strip's adoption
+                                         skipped; repeaters of the two regions are now adopted too
+slew and load on ``scan_out[6]``'s net   chain 6 ended 1.47 mm north of its clamp (banded chains);
+(413 to 455 fF against 300)              chains now run out and back through sectors around the ports
+setup, -0.118 ns                         the routed repair's extraction reads the late paths better
+                                         than the sign-off's; a timing ECO repairs on the latter
+======================================= =========================================================
+
+Trials of the ECO stage, each judged by the sign-off's timing and
+electrical checks (``--only slack,electrical``):
+
+========================================== ============ ============ ==============================
+Trial                                       Setup (ns)   Hold (ns)    Electrical
+========================================== ============ ============ ==============================
+c0fd876's layout, before                    -0.118       +0.106       4 slew, 4 load pins
+slew repair of the slow late nets           +0.094       +0.103       4 slew, 3 load pins, the
+                                                                      worst on ``scan_out[6]``'s net
+as above on the new regions' layout         -1.680       +0.083       4 slew, 1 load pin, all on
+(banded chains), with sizing by trial,                                ``scan_out[6]``'s net
+all other cells locked
+sectors, slew repair, sizing by trial,      +0.051       +0.089       none
+neighbours within 10 um free (build/r13s)
+========================================== ============ ============ ==============================
+
+The third trial's worst path ran through an inverter that sizing by trial
+had enlarged and that legalization then moved 1.1 mm, since every cell
+around it was locked; the stage now frees the cells within 10 um of a new
+or resized cell and stops if any cell moves more than 20 um. On the
+layout with sectors the ECO read the sign-off's parasitics at -0.299 ns
+(1.613 ns of total negative slack), repaired 34 slow nets on late paths,
+added 54 cells, resized or moved 161, and routed 442 nets again; it read
+its result at +0.051 ns before routing, and the sign-off at +0.0506 ns.
+No pin broke a slew or load limit, the placement and domain checks
+passed, the power run read 29.19 mW and every tile met the droop limit
+(worst (2, 0), 53.1 mV). Two clock gates of engine 1 still stand 80 um
+outside their registers' box (``signoff/pending``, gate-placement): the
+clock tree stage moved them, and 151 other gates by more than 20 um,
+towards the engine's logic, and moving them back in the ECO, with their
+subtrees left in place, read hold at -0.187 ns before routing.
+
+Insertion delay and the scan enable's buffers
+---------------------------------------------
+
+The clean ``make signoff`` of 63646e0 failed only the own check of
+insertion delay among its own checks::
+
+   FAIL: insertion delay of clk reaches 3.192 ns at g_engine[0].u_engine.g_ctx[0].g_on.buffer_r[3]$_DFFE_PN0P_/CLK in func at the slow corner, over 3.0 ns
+
+The latest sink sits behind engine 0's context 0 frame gate, whose subtree
+starts with a buffer of drive 2 on 82 fF and adds 1.3 ns below the gate
+(late derate included). The layout of c0fd876 had read 2.954 ns. The ECO
+of 3b30890 sizes the clock buffers on the way to the latest sinks by trial
+(Specification, Timing ECO): eight buffers, the subtree's first buffer
+from drive 2 to 8 among them, took the latest late arrival on the
+sign-off's parasitics from 3.405 to 3.060 ns with setup and hold unchanged
+before routing, and the own check then read 2.953 ns on the trial layout
+(build/r13s), against 3.192.
+
+The test command on 71a6fbc (.ci/run) failed the check of the placed
+design on four flops of one front end, whose scan enable passed 32 repair
+buffers in series, one more than the check's walk allowed. The walk's
+bound only ends it and is now 128; ``make r13-check-placed-bad-input``
+(part of the test command) cuts one flop's enable in a copy of the placed
+database and passes only when the check then fails.
+
+Second round of the ECO
+-----------------------
+
+With the clock buffers sized, the first round's result (3b30890, build
+r13s) read at sign-off::
+
+   fail setup/func/slow_1p08V_125C: -0.13705 ns (at least 0), u_store.g_response[0].tag_q[2]$_DFF_P_/Q to g_engine[0].u_engine.g_ctx[0].g_on.buffer_r[1]$_DFFE_PN0P_/D
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst _085771_/Y 325.3 fF (at most 300)
+
+The round had read the same endpoint at +0.301 ns: the sized buffers clock
+the engine register 0.44 ns earlier, which it saw, but legalization had
+moved a cell of the path (``_110103_``, one row) to make room, and routing
+took that net's wire from 63 to 94 fF, which it could not see. The stage
+now runs twice (eb54265), the second round on the sign-off's parasitics
+of the first round's routed result:
+
+================================== =============== ===============
+                                   First round     Second round
+================================== =============== ===============
+setup before, sign-off parasitics  -0.299 ns       -0.136 ns
+nets over a slew or load limit     0               1
+slow nets on late paths repaired   34              5
+clock buffers sized                8               1
+latest clock arrival (sign-off     3.405 to        3.149 to
+parasitics, before and after)      3.060 ns        3.143 ns
+cells added, resized or moved      54, 284         3, 15
+nets routed again                  605             37
+setup after, the round's estimate  +0.051 ns       +0.052 ns
+================================== =============== ===============
+
+On the second round's layout (build r13s, equal byte for byte to the
+clean build's) the sign-off's timing and electrical checks passed, setup
+at +0.0084 ns and hold at +0.0869 ns, and the own check of insertion delay
+read 2.954 ns at the slow corner. The second round's estimate of setup
+was 44 ps above the sign-off's reading; that gap was not traced, and no
+third round was tried.

@@ -63,3 +63,9 @@ release_1_3,c0fd876,sign-off (release run),-0.118,-0.118,0.106,,0,110093,4664233
 bench_time_1_3,c0fd876,testbench (design and bench only),,,,,,,,ten runs one after the other in one loaded session: release 1.2 47 s; engine gates alone 51 s; front-end host and counter gates alone 57 s; release 1.3 62 s (bench-time stays open)
 mutants_patience_1_3,c0fd876,mutants with patience 3 (trial),,,,,,,,25 of 30 caught as with patience 1; survivor 30 (a stage-2 gate enable's reset term) still undecided by the sign-off; proved equal by make mutant-proofs (tests/cases/mutants_r13); pending row cangw_r13:mutants:all
 drc_full_1_3,c0fd876,DRC extra rules (six threads),,,,,0,,4664233,release 1.3's layout of c0fd876: PASS with no marker in 79 min (862 rules); see drc_full.rst
+r13_eco_first_trial,c0fd876,sign-off slack and electrical (trial),0.094,0.000,0.103,,,,4664233,first ECO trial on c0fd876's layout with an uncommitted script (slew repair of slow late nets only): 4 slew and 3 load pins left; see r13_layout.rst
+r13_eco_banded,c0fd876,sign-off slack and electrical (trial),-1.680,-18.07,0.083,,,,4664233,uncommitted working tree: new region edge and banded chains; ECO with sizing by trial: an enlarged inverter legalized 1.1 mm away; see r13_layout.rst
+r13s_eco1,8f727e0,sign-off slack electrical placement (trial),0.0506,0.000,0.0886,,,,4664233,build r13s: sectors and one ECO round; placement legal; power 29.19 mW; droop PASS worst tile 53.1 mV; insertion 3.192 ns fails the own check
+r13s_eco1_clock,3b30890,sign-off slack and electrical (trial),-0.137,-0.137,0.0889,,,,4664233,build r13s: one ECO round with clock buffers sized; a moved cell's net rerouted from 63 to 94 fF; one pin at 325 fF; see r13_layout.rst
+r13s_eco2,eb54265,sign-off slack and electrical (trial),0.0084,0.000,0.0869,,,,4664233,build r13s: two ECO rounds; no slew or load pin over; own insertion check 2.954 ns; final DEF equal to the clean build's
+ci_489987b,489987b,make ci (clean clone),,,,,,,,.ci/run PASS in 30 min with an empty HOME; the check of the placed design and its bad input pass (71a6fbc had failed it on a 32-buffer scan enable)
