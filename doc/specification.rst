@@ -502,6 +502,17 @@ Rules
   violations are repaired by a layer change, or by a diode placed in
   PD_AON.
 
+A weakness found by reading the flow against these rules, not by a run:
+the flow moves every repeater with a load in the strip into the strip, also
+one on a net that comes from PD_SW into a clamp's data input (in the
+layout of c0fd876, scan chain 6's last flop fed a buffer in the strip,
+with three more behind it, on the way to its clamp). In sleep the first
+such buffer's input comes from an unpowered driver, as the clamp's own
+data input does, so it may draw crossover current until the driver's
+output settles. Its value does not matter while isolated, so a buffer in
+PD_SW would serve there; no layout has been changed for it, and its
+current in sleep was not estimated.
+
 The sequencer's states, waits and timeouts are specified in the Interface
 chapter (Power sequencer).
 
