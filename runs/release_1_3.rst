@@ -85,7 +85,36 @@ The earlier runs of this session on the same clone, at 63646e0 and
 the own check of insertion delay (3.192 ns), and the first round of the
 ECO alone left setup at -0.137 ns (runs/r13_layout.rst).
 
-RELEASE_RUN_PLACEHOLDER
+Release run of eb54265
+----------------------
+
+``signoff run signoff/cangw_r13.toml --release`` ran in the working
+checkout, with the lock compared against the shared lock folder, on the
+clean clone's build (``-D build`` and ``-D layout`` set to its build/r13
+and build/r13/eco2), from 10:48 after the clean run had ended, in 50
+minutes with eight jobs. A first start at 09:38, beside the clean run, was
+killed by the machine's memory limit (both sign-off processes held about
+13 GB) after its checks up to power had passed; it is not counted. The
+release bars allow nothing open, so the pending rows do not apply. Its
+verdict::
+
+   SIGNOFF FAIL cangw_r13 (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+   FAIL  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 2 set aside)
+   PASS  lock         2 of 2 items passed
+   PASS  goals        3 of 3 items passed
+   PASS  record       19 of 19 items passed
+
+Every other check passed: design, size, bench, structure, placement,
+antenna, grid, crossings, equiv, frozen, parasitics, electrical, slack,
+corners, coverage, macros, exceptions, constrained, clocks, sdc, power,
+lvs, ir, gatesim, drc, routing and rtl. Its record check compared the
+figures with the clean run's rows of runs/signoff.csv, which were in the
+working checkout by then (adbae6a). The one failure is the mutant bar:
+survivor 30, the inverted reset term of a context's stage-2 gate enable,
+changes no output, the sign-off's analysis leaves it undecided, and the
+locked testbench of a power job cannot catch it (Verification, Mutant
+survivors).
 
 Hand-off of eb54265
 -------------------

@@ -71,3 +71,4 @@ r13s_eco2,eb54265,sign-off slack and electrical (trial),0.0084,0.000,0.0869,,,,4
 ci_489987b,489987b,make ci (clean clone),,,,,,,,.ci/run PASS in 30 min with an empty HOME; the check of the placed design and its bad input pass (71a6fbc had failed it on a 32-buffer scan enable)
 handoff_1_3_eb54265,eb54265,hand-off views,0.0077,,0.0853,,,,4664233,make handoff and check-handoff PASS on release 1.3's final layout (build/r13/eco2); 3480 spare list rows read back; both SPEF corners equal to the clean run's sign-off parasitics
 release_1_3_clean_eb54265,eb54265,sign-off (clean make signoff),0.0084,0.000,0.0869,,0,110536,4664233,make signoff in a clean clone (stages kept by content from its build at 63646e0): SIGNOFF OPEN cangw_r13 (28 passed; open mutants); own checks pass but gate placement (2 gates); droop PASS worst tile 53.1 mV; power 29.22 mW; 1 h 55 min
+release_1_3_eb54265,eb54265,sign-off (release run),0.0084,0.000,0.0869,,0,110536,4664233,signoff run --release on the clean clone's build: SIGNOFF FAIL cangw_r13 (30 passed; failed mutants only; lock goals and record pass); 50 min
