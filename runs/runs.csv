@@ -72,3 +72,7 @@ ci_489987b,489987b,make ci (clean clone),,,,,,,,.ci/run PASS in 30 min with an e
 handoff_1_3_eb54265,eb54265,hand-off views,0.0077,,0.0853,,,,4664233,make handoff and check-handoff PASS on release 1.3's final layout (build/r13/eco2); 3480 spare list rows read back; both SPEF corners equal to the clean run's sign-off parasitics
 release_1_3_clean_eb54265,eb54265,sign-off (clean make signoff),0.0084,0.000,0.0869,,0,110536,4664233,make signoff in a clean clone (stages kept by content from its build at 63646e0): SIGNOFF OPEN cangw_r13 (28 passed; open mutants); own checks pass but gate placement (2 gates); droop PASS worst tile 53.1 mV; power 29.22 mW; 1 h 55 min
 release_1_3_eb54265,eb54265,sign-off (release run),0.0084,0.000,0.0869,,0,110536,4664233,signoff run --release on the clean clone's build: SIGNOFF FAIL cangw_r13 (30 passed; failed mutants only; lock goals and record pass); 50 min
+ci_71a6fbc,71a6fbc,make ci (clean clone),,,,,,,,.ci/run FAIL after 15 min: the check of the placed design found four flops whose scan enable passes 32 repair buffers, one more than its walk allowed; fixed in 489987b
+release_1_3_clean_63646e0,63646e0,sign-off (clean make signoff; stopped),,,,,,110536,4664233,clean clone built from an empty folder; own check of insertion delay FAIL 3.192 ns (limit 3.0); stopped during the sign-off once it was known; see r13_layout.rst
+release_1_3_clean_3b30890,3b30890,sign-off (same clone; stopped),,,,,,,,one ECO round with clock buffers sized; stopped in the sign-off after the trial of the same layout read setup -0.137 ns; see r13_layout.rst
+release_1_3_release_oom,eb54265,sign-off (release run; killed),,,,,,,,first release run beside the clean run: killed by the memory limit after its checks up to power had passed; not counted; rerun alone (release_1_3_eb54265)
