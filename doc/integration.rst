@@ -237,7 +237,7 @@ Software
   registers are loaded again too.
 * Timing profiles keep the rules of the Interface chapter (Bit timing).
   For the 8 Mbit/s data profile listed there (10 quanta of 1 or 2 clocks)
-  the rule on the shortest data bit allows ``sjw`` 1 only.
+  the rule on the shortest data bit allows ``sjw`` 1 or 2.
 * A route is changed in three writes: the filter entry is first marked
   unused (``source`` 31), then the route entry is written, and then the
   new filter entry. A write to a filter entry cancels the frames that

@@ -76,7 +76,9 @@ While the logic behind a port is in reset, from the clock edge on which
 the synchronized reset takes effect until the logic has left reset, no
 port takes a transfer: ``host_in_ready`` and ``host_out_valid``
 are low, ``can_tx`` is recessive, the ring node answers no request and
-forwards nothing. After ``core_rst_n`` ends, the host streams open only
+forwards nothing. From ``ring_rst_n`` the host streams close within five
+``clk`` cycles after the synchronized reset takes effect, and stay closed
+until ``ON``. After ``core_rst_n`` ends, the host streams open only
 when the switched domain has seen the isolation release through its own
 synchronizer; ``host_in_ready`` may rise in the third ``clk`` cycle after
 the reset synchronizer releases at the earliest. After either reset the
@@ -156,6 +158,14 @@ Timing rules, which the configuration must keep:
   starts in the next bit.
 * A data bit after resynchronization lasts more than ``NCTX + 3`` ``clk``
   cycles.
+* A transmitting channel's nominal sample point must lie after the loop
+  delay to the other nodes and back, which includes the block's
+  two-cycle receive synchronizer (the propagation segment of ISO
+  11898-1).
+* Data phase segment 2 must last longer than the delay from the sender's
+  ``BRS`` sample point to each receiver's, which includes the receiver's
+  two-cycle receive synchronizer, so ``tseg2 x presc`` is more than two
+  cycles plus the line's delay.
 
 The transmitter delay compensation measures the delay from the channel's
 own falling edge at the start of the ``res`` bit to the same edge at
@@ -204,10 +214,10 @@ queued.
 
 A frame that loses arbitration stays queued and competes again. A frame
 whose attempt ends in an error stays queued and counts one failed
-attempt. When the channel's failed attempts reach ``retry_limit`` (not 0),
-the frame being sent is dropped and counted, and the count restarts. A
-successful transmission restarts the count too. Bus-off flushes the
-queue.
+attempt. When, at a failed attempt, the channel's failed attempts reach
+or exceed ``retry_limit`` (not 0), the frame being sent is dropped and
+counted, and the count restarts. A successful transmission restarts the
+count too. Bus-off flushes the queue.
 
 Routing
 -------
@@ -222,13 +232,16 @@ counted.
 
 The route entry with the same index as the matching filter entry gives
 the destinations (channels and host) and an optional rewrite of the
-identifier and IDE. The frame's own channel is removed from its
-destinations. The block first checks space in every destination queue,
-then writes one copy to each destination with space; each copy that finds
-no space is dropped and counted. All copies share one payload slot,
+identifier and IDE. The frame's own channel, or the host for a frame
+from the host input stream, is removed from its destinations. The block
+first checks space in every destination queue, then writes one copy to
+each destination with space; each copy that finds no space is dropped
+and counted. All copies share one payload slot,
 freed when the last copy has been sent, dropped or streamed out. A frame
 with no copy left frees its slot at once. A copy for the host goes into
 an 8-entry host queue; a copy that finds it full is dropped and counted.
+The frame on ``host_out`` has left the queue, so nine copies can wait
+behind a stalled ``host_out``.
 
 Software must mark a filter entry unused (``source`` 31) before it
 changes that entry's route, and write the new filter entry afterwards. A
@@ -272,9 +285,11 @@ On ``host_out`` every byte past the payload length is zero.
 
 On ``host_in`` a word without ``first`` outside a frame is discarded. A
 header inside a frame drops the frame in progress and starts a new one.
-A frame whose ``last`` comes early or late is dropped. Each of these
-counts as a host input error. A header that finds no free slot drops its
-frame (its words are taken and discarded) and counts as a no-slot drop.
+Each of these counts as a host input error. A frame whose ``last`` comes
+early or late is dropped with one host input error; after a missing
+``last``, the words up to the next ``last`` are discarded. A header that
+finds no free slot drops its frame (its words are taken and discarded)
+and counts as a no-slot drop.
 ``host_out`` holds a word and its flags unchanged while ``valid`` is high
 and ``ready`` low.
 
@@ -312,9 +327,10 @@ The node sends a response for every request that it takes, at the end
 of the access, in the first cycle in which it is not forwarding a packet;
 a packet that arrives meanwhile waits in an eight-byte buffer and follows
 the response. The ring master keeps at most one request outstanding at
-this node; a request that arrives before the previous response has left
-is discarded. A packet whose frame flag is high for other than eight
-cycles is not taken (a forwarded one is passed on as it came).
+this node; a request whose first byte arrives while the response's last
+byte is still being sent is discarded. A packet whose frame flag is high
+for other than eight cycles is forwarded as it came. A packet for this
+node (hop count 0) with other than eight bytes is dropped.
 
 Registers at 0x1000 and above belong to the switched domain. The node
 answers them itself with status 1 unless the sequencer is in ``ON`` and
@@ -332,9 +348,11 @@ Always-on registers
   Address Name            Type Fields
   ======= =============== ==== ==================================================
   0x0000  ``AON_ID``      RO   0x43474E57
-  0x0001  ``SEQ_CMD``     WO   1 sleep, 2 wake, 3 retry after a fault
+  0x0001  ``SEQ_CMD``     WO   [1:0] 1 sleep, 2 wake, 3 retry after a fault;
+                               other bits are ignored
   0x0002  ``SEQ_STATUS``  RO   [3:0] state code, [4] switched domain available,
-                               [5] wake latched, [6] a quiesce timed out
+                               [5] wake latched, [6] the last quiesce timed
+                               out (cleared on entering ``QUIESCE``)
   0x0003  ``SEQ_TIMEOUT`` RW   [15:0] timeout of each wait in ``ring_clk``
                                cycles (reset 50000), [31:16] settle time after
                                ``pwr_good`` (reset 64)
@@ -355,8 +373,8 @@ Switched-domain registers
   ================ ================== ==== ===========================================
   0x1000           ``SW_ID``          RO   [3:0] ``ENGINES``, [15:8] 0x01
   0x1001           ``FREE_SLOTS``     RO   [8:0] free payload slots
-  0x1002           ``CNT_RX_OK``      CNT  frames received and valid
-  0x1003           ``CNT_TX_OK``      CNT  frames sent
+  0x1002           ``CNT_RX_OK``      CNT  CAN frames received and valid
+  0x1003           ``CNT_TX_OK``      CNT  CAN frames sent
   0x1004           ``CNT_NO_MATCH``   CNT  frames dropped, no filter match
   0x1005           ``CNT_NO_SLOT``    CNT  frames dropped, no free slot or not taken
                                            by the next start of frame
@@ -385,8 +403,9 @@ Switched-domain registers
 A write to ``TBL_CMD`` reads or writes one 64-bit table entry between
 ``TBL_HI:TBL_LO`` and the filter or route table; its response comes when
 the access is done. The entry layouts are in the microarchitecture
-chapter (filter entry, route entry). Profile and channel registers reset
-to zero.
+chapter (filter entry, route entry). Registers without a stated reset
+value reset to zero. A write to a read-only register is ignored and a
+read of a write-only register returns zero, both with status 0.
 
 Power sequencer
 ---------------
@@ -421,9 +440,10 @@ Code    State        pwr_sw_en  iso   sw_rst   stop   quiesce   Leaves on
 
 ``UP_STOP`` is the state after ``ring_rst_n``. In it ``iso`` is 0
 while ``pwr_good`` is high and 1 while it is low. A wake (command or match)
-that arrives in ``QUIESCE`` to ``OFF`` is latched and served in
-``SLEEP``. A sleep command outside ``ON``, a wake command outside
-``SLEEP`` and a retry command outside ``FAULT`` change nothing; a
+that arrives in ``QUIESCE`` to ``OFF`` is latched, sets its
+``WAKE_STATUS`` bit and is served in ``SLEEP``. A sleep command outside
+``ON``, a wake command outside ``QUIESCE`` to ``SLEEP`` and a retry
+command outside ``FAULT`` change nothing; a
 wake match outside ``QUIESCE`` to ``SLEEP`` is not latched but still sets
 its ``WAKE_STATUS`` bit. The switched domain is ready when its reset has
 ended and the filter clear is done. It raises its stream controls only
@@ -437,13 +457,16 @@ the ring node's answers are the only ring traffic.
 Selective wake
 ^^^^^^^^^^^^^^
 
-In ``QUIESCE`` to ``SLEEP`` the wake detector decodes classic frames on
-``can_rx[0]`` and ``can_rx[1]`` (when enabled in ``WAKE_CTRL``) at the
-bit length of ``WAKE_CTRL``, sampling at its sample point with hard
-synchronization at the start of frame and resynchronization on every
-recessive-to-dominant edge. A frame with a correct CRC-15 whose IDE equals
-``WAKE_ID[29]`` and whose identifier matches ``WAKE_ID`` under
-``WAKE_MASK`` is a wake match. The detector does not acknowledge.
+While ``WAKE_CTRL`` enables a channel, the wake detector decodes classic
+frames on it (``can_rx[0]`` or ``can_rx[1]``) at the bit length of
+``WAKE_CTRL``, sampling at its sample point with hard synchronization at
+the start of frame and resynchronization on every recessive-to-dominant
+edge. It takes a dominant bit as a start of frame only after ten
+recessive bits, so after it is enabled it first needs ten bits of idle
+bus. A frame with a correct CRC-15 whose IDE equals ``WAKE_ID[29]`` and
+whose identifier matches ``WAKE_ID`` under ``WAKE_MASK`` is a wake match.
+The match is taken at the sample point of a recessive CRC delimiter; the
+rest of the frame is not checked. The detector does not acknowledge.
 
 Field decoder
 -------------

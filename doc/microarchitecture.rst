@@ -83,7 +83,8 @@ Route entry (64 bits, route memory word)
   ============= ====== ==============================================
   Field         Bits   Meaning
   ============= ====== ==============================================
-  ``new_id``    28:0   rewritten identifier
+  ``new_id``    28:0   rewritten identifier; bits 17:0 are ignored
+                       when ``new_ide`` is 0
   ``new_ide``   29     rewritten IDE
   ``rewrite``   30     1 = replace ``id`` and ``ide`` by the above
   ``dest``      47:31  destinations: bit 31+c is channel c, bit 47 the host

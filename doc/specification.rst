@@ -175,7 +175,8 @@ identifier to the sixth bit of end of frame belongs to an FD base frame
 without payload at 1 Mbit/s and 8 Mbit/s, about 11 nominal bits and 32
 data bits, or 1,467 + 533 = 2,000 cycles, so every search is done before
 its frame becomes valid. The timing rules allow nominal bits down to 15
-cycles (quanta of one cycle, ``tseg1`` 2, ``tseg2`` 12, ``sjw`` 1). There a
+cycles for a channel that only receives (quanta of one cycle, ``tseg1`` 2,
+``tseg2`` 12, ``sjw`` 1). There a
 classic base frame without payload becomes valid 29 bits, or 435 cycles,
 after its identifier, and a search can still be waiting. The next section
 gives the outcome.
