@@ -1,5 +1,6 @@
-# The resets assert without a clock and are released through a synchronizer in
-# their own domain, so only the path into that synchronizer is bounded.
+# Each reset passes a two-stage synchronizer in its own domain, which asserts
+# and releases it on a clock edge, so only the path into that synchronizer is
+# bounded.
 set_input_delay 0.0 -clock clk [get_ports core_rst_n]
 set_input_delay 0.0 -clock ring_clk [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency 7.5 -from [get_ports {core_rst_n ring_rst_n}]

@@ -82,7 +82,7 @@ reason = "load-switch status without a clock, synchronized in ring_clk by the se
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func", "sleep"]
-reason = "each reset asserts at once and is released through a two-stage reset synchronizer in its own clock"
+reason = "each reset passes a two-stage reset synchronizer in its own clock, which asserts and releases the domain's reset on a clock edge"
 
 [[crossing]]
 scheme = "other"
