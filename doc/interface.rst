@@ -90,8 +90,10 @@ A reset cuts whatever transfer is in progress. A host frame cut on
 never continued: the next word is a header with ``host_out_first`` high,
 so the host drops the partial frame. A frame being received or sent on a
 CAN bus is cut, which the bus sees as an error. A ring access cut by a
-reset of the switched domain ends with status 3; after that status the
-register's value is not known.
+reset of the switched domain ends with status 1 or 3, or with status 0
+and the register's value when the switched domain had answered before
+the reset; after status 3 the register's value is not known. Such an
+access never writes another register than the one that it names.
 
 The stream controls ``host_in_ready`` and ``host_out_valid`` are driven
 by ``clk`` flops. Before the sequencer isolates the switched domain for
@@ -546,7 +548,10 @@ whose span of 32 entries holds holes                 that holds back a copy is c
                                                      other
 A copy for a full queue, a disabled or bus-off       dropped and counted; the slot's count covers only
 channel, or a full host queue                        the copies written
-A ring access and a reset of the switched domain     status 1 or 3
+A ring access and a reset of the switched domain     status 1 or 3, or status 0 with the register's
+                                                     value if the access was done before the reset;
+                                                     a write reaches only the register that it names,
+                                                     with all of its data
 A sleep command while a host frame is in transfer    the frame completes, then the streams stop
 A sleep command during ``core_rst_n``                quiesce times out, sleep entry goes on
 A valid frame and a filter or copy unit that is      the frame waits until the channel's next start of

@@ -529,9 +529,15 @@ SRAM wrappers
   reaches its counter two cycles after its pulse. A write clears a
   counter, and events of the same cycle still count after the clear.
 
-  A request is taken when ``reg_req`` is seen high. ``reg_ack`` rises with
-  ``reg_err`` and ``reg_rdata`` when the access is done, and falls when
-  ``reg_req`` is seen low. A ``TBL_CMD`` write is done when the table unit
+  A request is taken when ``reg_req`` is seen high and ``sw_ready`` is
+  high, so that a request held over a switched-domain reset is taken
+  again only once the reset and the filter clear have ended. ``reg_ack``
+  rises with ``reg_err`` and ``reg_rdata`` when the access is done, and
+  falls when ``reg_req`` is seen low. ``reg_err`` and ``reg_rdata`` are
+  cleared by the sequencer's reset alone, not by ``core_rst_n``, because
+  ``u_aon`` can still take them on an acknowledge that its synchronizer
+  holds after that reset; they keep the value that was read until the
+  next access. A ``TBL_CMD`` write is done when the table unit
   answers. A request that ``u_aon`` withdraws before its acknowledge, after
   its time-out, still completes but is not acknowledged, so that a late
   acknowledge never answers the next request. Reads of write-only
@@ -562,7 +568,7 @@ Net                       Direction  Meaning
 ``reg_wdata[31:0]``       to SW
 ``reg_ack``               from SW    four-phase acknowledge
 ``reg_err``               from SW    no such register, with ``reg_ack``
-``reg_rdata[31:0]``       from SW    held while ``reg_ack`` is high
+``reg_rdata[31:0]``       from SW    held from ``reg_ack`` to the next access
 ========================= ========== ==========================================
 
 ``can_copy`` sees ``queue_full`` of a channel as the OR of ``can_sort``'s
@@ -570,9 +576,16 @@ full flag and the channel being disabled or bus-off (``ch_online`` low,
 derived in the top module from ``CH_CTRL.enable`` and the channel's error
 state).
 
-``reg_write``, ``reg_addr`` and ``reg_wdata`` are set before ``reg_req``
-rises and return to zero when it falls, so that ``sw_iso`` is the only net
-into the switched domain that is high in sleep.
+``reg_write``, ``reg_addr`` and ``reg_wdata`` are set a ``ring_clk``
+cycle before ``reg_req`` rises and return to zero when the response has
+been sent, so that ``sw_iso`` is the only net into the switched domain
+that is high in sleep. They are not cleared when ``reg_req`` falls,
+because the switched domain can still take them for two ``clk`` cycles
+and the crossing's delay after that, also after a give-up. A ring reset
+clears them on its second ``ring_clk`` edge, one edge after it has
+cleared ``reg_req``. ``u_aon`` ends an access on a give-up before it
+looks at the acknowledge, since its synchronizer can still hold an
+acknowledge that a reset or the clamps have already removed.
 
 ``u_aon`` (module ``cangw_aon``)
   Ring, wake, sequencer, always-on registers and clamps, all on
@@ -725,7 +738,7 @@ Transmit entry
                      integration, bus-off)
   2     arbitration  a transmitter that drives recessive and samples
                      dominant drives recessive from then until a bit of
-                     another role
+                     another role than arbitration or arbitration stuff
   3     BRS          switches to data timing at the sample point if it
                      samples recessive
   4     res          transmitter: measures the transmitter delay;
@@ -734,6 +747,10 @@ Transmit entry
                      resynchronization, the sample is its own bit and the
                      bit is checked at the secondary sample point
   6     delimiter    switches back to nominal timing at the sample point
+  7     arbitration  a stuff bit of the arbitration fields: as normal, and
+        stuff        a transmitter that lost arbitration in an earlier bit
+                     still drives it recessive; a recessive stuff bit
+                     sampled dominant is a stuff error, not a loss
   ===== ============ ========================================================
 
 For every sample ``n`` the engine writes the entries of bits ``n+1`` and

@@ -91,7 +91,34 @@ Run                                Covers
                                    equal keys to queue order, and the frames received to those forwarded
                                    plus ``CNT_NO_MATCH`` and ``CNT_NO_SLOT``, with all 256 slots free
                                    after the drain
+``ring_resets``                    a read of ``SW_ID`` with ``core_rst_n`` low for 3 ``clk`` cycles from
+                                   every ``clk`` cycle of the access (status 1 or 3 with data zero, or
+                                   status 0 with the true value), and writes of ``CH_CTRL(7)`` and
+                                   ``TBL_CMD`` with pulses of 4 to 9 cycles over the give-up, with
+                                   every register that a write could reach by losing address bits read
+                                   back (the named one holds its old value or exactly the data written)
+``confinement``                    fault confinement after flags: receivers and transmitters with 7 to
+                                   16 dominant bits after an active, passive or overload flag, a
+                                   recessive stuff bit of a base and of an extended arbitration field
+                                   sampled dominant, an error passive transmitter's ACK error with and
+                                   without a dominant bit in its passive flag, and the secondary sample
+                                   point at ``tdc_offset`` 0 and 1 with data quanta of one and two
+                                   cycles, each at the formula's edge and one quantum off it
 ================================== ===================================================================
+
+The last two runs came with release 1.4. Both fail on release 1.3's RTL,
+with the outcomes that its faults gave, and pass on release 1.4's (run
+record, Release 1.4). Besides the runs' own checks, a check of the ring handshake
+against the crossing's bound is compiled in with ``RING_CROSSING_CHECK``:
+at every ``clk`` edge at which the switched domain can take the access
+fields (its synchronizer may have caught ``reg_req`` high two edges
+before) and every ``ring_clk`` edge at which the ring node can take the
+read data, the values taken must not have changed within the 7.5 ns of
+the crossing's constraint plus 250 ps. It reaches into the design, which
+the sign-off's testbench runs refuse, so ``make r14-ring-crossing`` runs
+it in ``ring_resets`` and ``resets`` in the four-state simulator, and
+``make r14-ring-crossing-bad-input`` shows it failing on release 1.3's
+RTL. Both are in continuous integration.
 
 The last two runs came with release 1.1, and both fail on release 1.0's
 RTL (run record, Release 1.1: the failing case on release 1.0 and its
@@ -358,6 +385,25 @@ are not yet covered:
 * The wake detector sees an edge in the cycle of its sample point only in
   ``SLEEP``, not in ``QUIESCE`` to ``OFF``.
 * Every run uses one seed.
+* ``ring_resets`` tries each write offset with one pulse length, at one
+  phase of ``clk`` against ``ring_clk``. A write that lands on a counter
+  is not seen, since the pulse has already cleared the counters, and a
+  ``TBL_CMD`` write to the route table is not swept. ``ring_rst_n`` meets
+  ring accesses only in ``resets``. The crossing check takes the 7.5 ns
+  bound with ideal clocks, as the constraint does.
+* ``confinement`` assumes that the receive error count keeps counting
+  above 127. Item by item it does not observe the front end's turn to
+  recessive after a lost arbitration on its own, and it puts the
+  dominant bit of a passive flag only in the flag's third bit. The
+  overload case of a transmitter rests on ISO 11898-1's rule that a node
+  stays transmitter until the bus is idle.
+* The outside nodes' frame model still takes a recessive stuff bit of the
+  arbitration field sampled dominant as lost arbitration. No run
+  disturbs a node that way.
+* The stuff bit right after the last arbitration bit counts as an
+  arbitration stuff bit after a base frame's RTR and as a control bit
+  after an extended frame's RTR. ISO 11898-1 leaves the boundary open,
+  and no case of ``confinement`` tries it.
 * Some runs depend on the order in which the simulator takes events of
   the same time step: a change of a node task that alters no behaviour
   changed the length of ``decoder`` by a tenth. The reads in the short
