@@ -1116,12 +1116,13 @@ stage with a database after each step:
 5. Insertion delay: the clock buffers on the way to the core clock sink
    with the latest late arrival are tried in the same way, and the change
    that lowers the latest arrival most, without taking setup or hold
-   under their margins, is kept, until every sink arrives within 3.05 ns
-   on the sign-off's parasitics or no size gains. The own check of
-   insertion delay (limit 3.0 ns, Budgets) reads the layout with the
-   router's extraction, which put the latest sink of the layout of
-   63646e0 at 3.192 ns where the sign-off's parasitics put it at
-   3.405 ns.
+   under their margins, is kept, until every sink arrives within the aim
+   on the sign-off's parasitics or no size gains. The aim is 0.1 ns
+   under the limit of 3.0 ns (Budgets), since the nets that a round
+   changes are estimated until they are routed. The own check of
+   insertion delay reads the sign-off's parasitics of the final layout,
+   as the sign-off times it, where the router's own extraction reads the
+   latest sink about 0.2 ns earlier.
 6. Repeaters on nets into the strip join it (Power domains). New and
    resized cells, and the cells within 15 um of them, are legalized while
    every other cell is locked; the stage stops if a cell moves more than
@@ -1178,8 +1179,12 @@ SRAM input hold              0.88 ns address, 1.05 ns data and    Against 0.44 n
                                                                   later than its registers would need more, and
                                                                   one clocked earlier takes the time from the
                                                                   read path. Sign-off, both corners.
-Core clock insertion delay   at most 3.0 ns, slow corner          Includes the macro clock pins. Project script
-                                                                  on the final layout.
+Core clock insertion delay   at most 3.0 ns, slow corner          Includes the macro clock pins. The tree is
+                                                                  built with a skew limit of 0.05 ns, so that
+                                                                  the branches behind clock gates are balanced
+                                                                  against the free ones rather than reached
+                                                                  late. Project script on the final layout,
+                                                                  with the sign-off's parasitics.
 Re-sort latency              at most 24 cycles without contention 22 cycles (Transmit queue and re-sort).
                                                                   ``can_sort`` testbench.
 Data-phase throughput        at least 128 Mbit/s                  16 x 8 Mbit/s against 266.7 Mbit/s of engine

@@ -109,13 +109,23 @@ check-sleep-wake:
 	if [ $$status -eq 0 ]; then echo "sleep-wake: PASS"; else echo "sleep-wake: FAIL"; exit 1; fi
 
 # clk insertion delay at every register and macro clock pin, each mode and corner
+# With INSERTION_PARASITICS, the folder of a sign-off run, each corner reads
+# the sign-off's own extraction of the layout.
+INSERTION_PARASITICS ?=
+INSERTION_SPEF_slow = $(if $(INSERTION_PARASITICS),$(INSERTION_PARASITICS)/parasitics/slow_1p08V_125C.spef)
+INSERTION_SPEF_fast = $(if $(INSERTION_PARASITICS),$(INSERTION_PARASITICS)/parasitics/fast_1p32V_m40C.spef)
+
 check-insertion:
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
+	for spef in $(INSERTION_SPEF_slow) $(INSERTION_SPEF_fast); do \
+	  test -s $$spef || { echo "FAIL: no sign-off parasitics $$spef"; exit 1; }; \
+	done; \
 	for sdc in $(MODE_SDC); do \
 	  for corner in slow fast; do \
 	    log=$(CHECK_DIR)/insertion_$$(basename $$sdc .sdc)_$$corner.log; \
-	    CHECK_DEF=$(FINAL_DEF) CHECK_SDC=$$sdc CHECK_CORNER=$$corner CHECK_DIR=$(CHECK_DIR) \
+	    spef=$$([ $$corner = slow ] && echo "$(INSERTION_SPEF_slow)" || echo "$(INSERTION_SPEF_fast)"); \
+	    CHECK_DEF=$(FINAL_DEF) CHECK_SDC=$$sdc CHECK_CORNER=$$corner CHECK_DIR=$(CHECK_DIR) CHECK_SPEF=$$spef \
 	      $(LAYOUT) -threads $(FLOW_THREADS) scripts/check_insertion.tcl > $$log 2>&1 || status=1; \
 	    grep -E "^(insertion|FAIL)" $$log; \
 	    grep -q "insertion delay: PASS" $$log || status=1; \

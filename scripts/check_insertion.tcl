@@ -23,11 +23,14 @@ set_propagated_clock [all_clocks]
 
 # parasitics of sign-off where given, estimates on a layout that is not yet
 # routed, else extracted here with the flow's rules
+set parasitics "own extraction"
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)
+  set parasitics "sign-off parasitics"
 } elseif {[info exists ::env(CHECK_PLACED)]} {
   source $platform/setRC.tcl
   estimate_parasitics -placement
+  set parasitics "placement estimate"
 } else {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -72,8 +75,8 @@ dict for {name pin} $sinks {
     set earliest $arrival
   }
 }
-puts [format "insertion: %s %s, %d sinks (%d macros), %.3f to %.3f ns, latest at %s" \
-  $mode $corner [dict size $sinks] $macro_count $earliest $latest $latest_pin]
+puts [format "insertion: %s %s, %s, %d sinks (%d macros), %.3f to %.3f ns, latest at %s" \
+  $mode $corner $parasitics [dict size $sinks] $macro_count $earliest $latest $latest_pin]
 if {$missing} {
   puts "FAIL: $missing sinks without a clock arrival"
   incr failures
