@@ -354,6 +354,10 @@ if {$step eq "repair"} {
         [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
     }
   }
+  # With CANGW_ECO_HOLD_CLOCK set, an unchanged cell on a clock net stays
+  # where it is too, so that no clock net loses its wires: a rerouted leaf
+  # net read up to 0.15 ns later at sign-off than the tree's own.
+  set hold_clock [expr {[info exists ::env(CANGW_ECO_HOLD_CLOCK)] && $::env(CANGW_ECO_HOLD_CLOCK)}]
   set locked {}
   set movable [dict create]
   foreach inst [$block getInsts] {
@@ -365,6 +369,17 @@ if {$step eq "repair"} {
       if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
         set near 1
         break
+      }
+    }
+    set name [$inst getName]
+    if {$near && $hold_clock && [dict exists $before $name] \
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+          set near 0
+          break
+        }
       }
     }
     if {$near} {

@@ -24,8 +24,11 @@ export CANGW_ECO_NEIGHBOURHOOD = 15
 export CANGW_ECO_MOST_MOVE = 30
 
 # The late clock arrival of every core clock sink at the slow corner, on
-# the sign-off's parasitics of the round's input, is aimed 0.1 ns below the
-# limit of 3.0 ns. The nets that a round changes are estimated from their
-# placement until they are routed, and release 1.3's final layout read its
-# latest sink 0.09 ns over its round's aim.
-export CANGW_ECO_INSERTION_AIM = 2.9
+# the sign-off's parasitics of the round's input, is aimed 0.05 ns under
+# the limit of 3.0 ns. A clock buffer that a round resizes and the sinks
+# that legalization moves get their nets routed again, and on release 1.4's
+# layout the first round's sizing read 0.1 ns later after routing than the
+# tree as built (2.945 to 3.040 ns), so the clock tree is held as it stands
+# unless it misses the aim.
+export CANGW_ECO_INSERTION_AIM = 2.95
+export CANGW_ECO_HOLD_CLOCK = 1
