@@ -10,12 +10,16 @@ streams and a place on the chip's register ring.
 Releases
 --------
 
-The views describe release 1.3, which lays out release 1.2's function
-again with narrower clock gates, a clock gate for the spare flops of each
-spare island and two placement regions, to lower the power and the supply
-droop. Its outline, ports, pins, pin order and supply taps are release
-1.2's, which are release 1.0's, so it takes release 1.2's place in the
-chip unchanged. Release 1.2 laid out release 1.1's function again with
+The views describe release 1.4, which mends release 1.3's faults in ring
+accesses met by a switched-domain reset, in fault confinement and in the
+transmitter delay compensation at ``tdc_offset`` 0, and is laid out again
+with a clock tree that keeps the insertion delay within its limit. Its
+outline, ports, pins, pin order and supply taps are release 1.3's, which
+are release 1.0's, so it takes release 1.3's place in the chip unchanged.
+Release 1.3 laid out release 1.2's function again with narrower clock
+gates, a clock gate for the spare flops of each spare island and two
+placement regions, to lower the power and the supply droop. Release 1.2
+laid out release 1.1's function again with
 spare cells and decoupling cells, and release 1.1 was a functional ECO on
 the layout of release 1.0.
 
@@ -47,6 +51,19 @@ Release      Change seen at the ports and registers
              so each of ``scan_in[7:0]`` holds 1,570 flops in a new
              order, and that of ``scan_aon_in`` 694; a tester's
              patterns are generated anew from the hand-off netlist.
+1.4          No port or register changes. A ring access met by
+             ``core_rst_n`` ends with status 1 or 3, or with status 0 and
+             the register's value when the switched domain had answered,
+             and a write never reaches another register than the one it
+             names (Interface, Resets). Error counts follow ISO
+             11898-1:2015 after error and overload flags, after a
+             recessive stuff bit of the arbitration fields sampled
+             dominant and after an error passive transmitter's ACK error,
+             and ``tdc_offset`` 0 puts the secondary sample point where
+             the Interface's formula does (Bit timing). The new
+             registers lengthen the scan chains: ``scan_in[1]`` holds
+             1,567 flops, the other switched chains 1,573 each and
+             ``scan_aon_in`` 695, in a new order.
 ============ ============================================================
 
 Software that reads ``CNT_NO_SLOT`` as a count of slot shortage alone must
@@ -58,12 +75,12 @@ routes of four destinations and no host frame in the way.
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 1.3 from a clean checkout,
-from its final layout, into build/r13/handoff, and ``make check-handoff``
-reads them back against the final layout and release 1.3's sign-off run.
-``make eco1-handoff`` does both for release 1.1, from the ECO's final
-layout in the ECO's build folder. The views of releases 1.2 and 1.3
-include the spare list (Spare cells).
+``make handoff`` builds every view of release 1.4 from a clean checkout,
+from its final layout, into build/r14/eco2/handoff, and ``make
+check-handoff`` reads them back against the final layout and release
+1.4's sign-off run. ``make eco1-handoff`` does both for release 1.1, from
+the ECO's final layout in the ECO's build folder. The views of releases
+1.2 to 1.4 include the spare list (Spare cells).
 
 ======================== ===================================================== ==================================================
 File                     Contents                                              How it is made
@@ -316,7 +333,7 @@ whenever ``test_mode`` is low.
 Spare cells
 -----------
 
-Releases 1.2 and 1.3 contain spare cells for metal-only fixes. Releases
+Releases 1.2 to 1.4 contain spare cells for metal-only fixes. Releases
 1.0 and 1.1 contain none. The spares stand in islands of gates and scan flops,
 each with the tie cells that hold its inputs. An island is two rows high,
 and its cells are fixed in place. Timing repair leaves its gates and tie
@@ -352,7 +369,7 @@ net and its output is open. A spare flop (``sg13g2_sdfrbpq_1``) has its
 ``SCD`` and ``Q`` in a scan chain of its own domain, ``D`` on a tie-low
 net and ``RESET_B`` on the island's tie-high net.
 
-In release 1.3 each island also holds a clock gate ``<island>.slgcp_0``
+From release 1.3 on each island also holds a clock gate ``<island>.slgcp_0``
 (``sg13g2_slgcp_1``) and an enable register ``<island>.enable_0``
 (``sg13g2_sdfrbpq_1``). The gate's ``CLK`` is on a leaf of its domain's
 clock tree, ``SCE`` on ``scan_en`` and ``GATE`` on the enable register's
@@ -391,7 +408,7 @@ A spare gate is used as follows.
 In release 1.2 a spare flop is already clocked by a leaf of its domain's
 tree and sits in a scan chain. The tree was built with it as a sink, so
 its clock arrives with the tree's own skew and the clock is not touched.
-In release 1.3 a fix that uses a spare flop first opens the island's gate:
+From release 1.3 on a fix that uses a spare flop first opens the island's gate:
 the gate's ``GATE`` pin is cut from the enable register's output net
 ``<island>.enable_0_net`` and connected to the island's tie-high net
 ``<island>.tiehi_0_net``, which has a load free for it. Every spare flop

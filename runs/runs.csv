@@ -76,3 +76,9 @@ ci_71a6fbc,71a6fbc,make ci (clean clone),,,,,,,,.ci/run FAIL after 15 min: the c
 release_1_3_clean_63646e0,63646e0,sign-off (clean make signoff; stopped),,,,,,110536,4664233,clean clone built from an empty folder; own check of insertion delay FAIL 3.192 ns (limit 3.0); stopped during the sign-off once it was known; see r13_layout.rst
 release_1_3_clean_3b30890,3b30890,sign-off (same clone; stopped),,,,,,,,one ECO round with clock buffers sized; stopped in the sign-off after the trial of the same layout read setup -0.137 ns; see r13_layout.rst
 release_1_3_release_oom,eb54265,sign-off (release run; killed),,,,,,,,first release run beside the clean run: killed by the memory limit after its checks up to power had passed; not counted; rerun alone (release_1_3_eb54265)
+r14_tree_trials,f67c310,clock tree alone (trial),,,,,,,,release 1.3's placement with the tree builder's settings varied and the placement estimate read: skew limit 0.25 ns 3.029 ns latest sink (8 sinks over 3.0); 0.15 ns 2.863; 0.10 ns 2.852; 0.05 ns 2.794; see r14_faults.rst
+r14t,f67c310,sign-off timing (trial),0.138,0.000,0.056,,,,4664233,release 1.3's RTL with release 1.4's tree (skew limit 0.05 ns) in build r14t: before the ECO setup -0.053 ns hold 0.053 ns and latest sink 2.859 ns on the sign-off's parasitics (release 1.3: -0.299 ns and 3.405 ns); after two ECO rounds 2.948 ns
+r14_inverter_tree,f67c310,timing ECO round 1 (stopped),0.330,0.000,0.102,,,,4664233,release 1.4's RTL at the 0.05 ns limit without a buffer list: the tree builder chose inverters (an inverter of drive 1 at a gated branch's root) and the sign-off's parasitics read 3.482 ns; the ECO's sizing moved the clock root 324 um in legalization and stopped
+r14_clock_sizing,f67c310,timing ECO round 2 (stopped),0.310,0.000,0.121,,,,4664233,buffers named: 2.945 ns as built; the first round's sizing of a tree buffer read 3.040 ns after routing, and the second round's moved a tree buffer 237 um and stopped; the clock tree is held since b759f57
+ci_f67c310,f67c310,test command (clean clone),,,,,,,,make ci failed on the mutant bar of cangw_r14 (25 of 30), which had no pending row yet; 460 s to that failure
+ci_d651098,d651098,test command (same clone),,,,,,,,make ci passed in 810 s with the clone's build kept from the run before

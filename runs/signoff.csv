@@ -67,3 +67,20 @@ cangw_r13,setup_slack_ns,0.0084
 cangw_r13,synth_cells,82560
 cangw_r13,timed_endpoints,114077
 cangw_r13,wire_length_um,9.80698e+06
+cangw_r14,bench_cycles,77821
+cangw_r14,bench_data_phase_mbps,128
+cangw_r14,bench_steady_end_ns,578463
+cangw_r14,bench_steady_start_ns,74463
+cangw_r14,cell_area_um2,1.74245e+06
+cangw_r14,core_area_um2,4.56361e+06
+cangw_r14,die_area_um2,4.66423e+06
+cangw_r14,excepted_endpoints,21860
+cangw_r14,exceptions,19
+cangw_r14,hold_slack_ns,0.095577
+cangw_r14,max_delays_ns,27.5
+cangw_r14,period_ns,7.5
+cangw_r14,power_mw,29.543
+cangw_r14,setup_slack_ns,0.294667
+cangw_r14,synth_cells,83179
+cangw_r14,timed_endpoints,114077
+cangw_r14,wire_length_um,9.55659e+06
