@@ -1117,9 +1117,11 @@ stage with a database after each step:
    with the latest late arrival are tried in the same way, and the change
    that lowers the latest arrival most, without taking setup or hold
    under their margins, is kept, until every sink arrives within the aim
-   on the sign-off's parasitics or no size gains. The aim is 0.1 ns
-   under the limit of 3.0 ns (Budgets), since the nets that a round
-   changes are estimated until they are routed. The own check of
+   on the sign-off's parasitics or no size gains. The aim is 2.95 ns,
+   under the limit of 3.0 ns (Budgets). A resized clock buffer's nets
+   are routed again, and on release 1.4's layout that read 0.1 ns later
+   than the tree as built, so the stage sizes the tree only where it
+   misses the aim. The own check of
    insertion delay reads the sign-off's parasitics of the final layout,
    as the sign-off times it, where the router's own extraction reads the
    latest sink about 0.2 ns earlier.
@@ -1127,8 +1129,10 @@ stage with a database after each step:
    resized cells, and the cells within 15 um of them, are legalized while
    every other cell is locked; the stage stops if a cell moves more than
    30 um, since a trial that legalized an enlarged inverter 1.1 mm away
-   read -1.68 ns at sign-off. Every net whose pins changed or whose cells
-   moved loses its wires and is routed again, by incremental global
+   read -1.68 ns at sign-off. In release 1.4 the unchanged cells on clock
+   nets stay locked too, since a rerouted leaf net read up to 0.15 ns
+   later than the tree's own wire. Every net whose pins changed or whose
+   cells moved loses its wires and is routed again, by incremental global
    routing and the detailed router, with antenna repair as in the flow.
 7. Fill, the strip's spacer cells (as above), the final report and the
    GDS.

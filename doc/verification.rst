@@ -301,6 +301,13 @@ as released in a power job, so no test was added for it. ``make
 mutant-proofs`` with release 1.3's RTL (part of ``make release-1.3``)
 proves 22, 29 and 30 equal (tests/cases/mutants_r13).
 
+On release 1.4's RTL the same mutants survive (11, 22, 29, 30 and 31, and
+95 and 99 in control logic), so the sign-off's bar stays one short
+(``signoff/pending``).
+The patches of tests/cases/mutants_r13 apply to release 1.4's RTL, and
+``make mutant-proofs`` in ``make signoff`` proves 22, 29 and 30 equal on
+it.
+
 Release 1.3's gates lengthen the testbench's runs. Run one after the
 other in one session on a loaded machine, the ten runs took 47 s on
 release 1.2's RTL, 51 s with the engine gates alone, 57 s with the front

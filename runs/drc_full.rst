@@ -124,3 +124,22 @@ rules and ended with no marker; the target took 1 h 19 min::
 Release 1.3's final layout changed after that run (the south-east region's
 edge, scan chains by sectors and the timing ECO); the deck on the new
 final layout is recorded in the record of release 1.3 (runs/release_1_3.rst).
+
+Release 1.4
+-----------
+
+``make drc-full`` ran on release 1.4's final layout (build/r14/eco2 of the
+``make signoff`` of b759f57) with six threads. A first start at 01:14,
+beside that sign-off's own DRC and LVS, was stopped after 18 minutes when
+the machine had 5 GB of memory left, and the run was started again at
+01:23, once those had ended. It shared the machine with the end of the
+sign-off, the hand-off, a run of continuous integration and the release
+run. The deck ran 862 rules in six extra parts beside the main rules and
+ended with no marker; the target took 59 minutes::
+
+   PASS  drc          3 of 3 items passed, 3544 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The row ``drc-full`` is no longer in signoff/pending.
+

@@ -82,3 +82,8 @@ r14_inverter_tree,f67c310,timing ECO round 1 (stopped),0.330,0.000,0.102,,,,4664
 r14_clock_sizing,f67c310,timing ECO round 2 (stopped),0.310,0.000,0.121,,,,4664233,buffers named: 2.945 ns as built; the first round's sizing of a tree buffer read 3.040 ns after routing, and the second round's moved a tree buffer 237 um and stopped; the clock tree is held since b759f57
 ci_f67c310,f67c310,test command (clean clone),,,,,,,,make ci failed on the mutant bar of cangw_r14 (25 of 30), which had no pending row yet; 460 s to that failure
 ci_d651098,d651098,test command (same clone),,,,,,,,make ci passed in 810 s with the clone's build kept from the run before
+release_1_4,b759f57,sign-off (make signoff),0.295,0.000,0.096,,0,110621,4664233,make signoff --record in the working checkout on the build kept by content: SIGNOFF OPEN cangw_r14 (29 passed; open mutants); every own check passes; insertion 2.262 to 2.945 ns on the sign-off's parasitics; 29.54 mW; droop PASS worst tile 52.9 mV; 56 min; see release_1_4.rst
+release_1_4_clone_layout,b759f57,layout and timing ECO (clean clone),,,,,,,,a clone whose build folder started empty: routed DEF and both ECO rounds' final DEF equal the working build's byte for byte; 17 min for the layout and ECO
+drc_full_1_4,b759f57,full DRC deck,,,,,0,,4664233,make drc-full on release 1.4's final layout: 862 rules and no marker in 59 min; a first start beside the sign-off's DRC was stopped for memory
+handoff_1_4,b759f57,hand-off views,0.2935,,0.0955,,,,4664233,make handoff and check-handoff PASS on release 1.4's final layout; 3480 spare list rows; both SPEF corners equal to the sign-off's parasitics
+ci_98aea83,98aea83,test command (clean clone),,,,,,,,.ci/run with an empty HOME passed in 978 s
