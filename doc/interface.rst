@@ -190,7 +190,10 @@ of that many data quanta after the bit's start. With data quanta of
 ``q`` whole cycles, a bit that starts on edge ``s`` is therefore compared
 with ``can_rx`` taken on edge
 ``s + q * floor((m + 2 + tdc_offset) / q) - 2``. With quanta of two
-lengths the edge also depends on where the longer quanta fall.
+lengths the edge also depends on where the longer quanta fall. With
+quanta of ``q`` cycles and ``tdc_offset`` under ``q - 1`` that edge can
+come before ``s + m``, where the bit has come back, and the channel then
+fails its transmitted frames.
 
 Setting
 ``tdc_enable`` while the channel sends a frame causes no error in that
