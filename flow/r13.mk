@@ -158,27 +158,30 @@ R13_SIGNOFF_OUT = $(R13_BUILD)/signoff
 R13_CHECKS = $(filter-out mutant-proofs,$(OWN_CHECKS))
 .PHONY: r13-checks r13-signoff r13-views r13-check-views r13-drc-full r13-tile-power
 
-# The checks, the sign-off and the views read the ECO's layout.
+# The checks, the sign-off and the views read the ECO's layout. The check
+# of insertion delay reads the parasitics of the last sign-off run.
 R13_SIGNED_FLOW = $(R13_FLOW) FLOW_BUILD=$(R13_ECO_BUILD)
 
 r13-checks: r13-eco2
 	@status=0; \
 	for check in $(R13_CHECKS); do \
-	  $(R13_SIGNED_FLOW) SIGNOFF_CONFIG=$(R13_SIGNOFF_CONFIG) $$check || { echo "$$check: FAIL"; status=1; }; \
+	  $(R13_SIGNED_FLOW) SIGNOFF_CONFIG=$(R13_SIGNOFF_CONFIG) INSERTION_PARASITICS=$(R13_SIGNOFF_OUT) $$check \
+	    || { echo "$$check: FAIL"; status=1; }; \
 	done; \
 	exit $$status
 
-# Own checks, worst-case runs, re-sort testbench and mutant proofs, then the
-# sign-off run, whose power run the droop estimate reads.
+# The sign-off run, then the own checks on its parasitics, the worst-case
+# runs, the re-sort testbench, the mutant proofs and the unit proofs, and the
+# droop estimate on the sign-off's power run.
 r13-signoff: r13-eco2
 	@status=0; \
+	signoff run $(R13_SIGNOFF_CONFIG) -D build=$(R13_BUILD) -D layout=$(R13_ECO_BUILD) --out $(R13_SIGNOFF_OUT) -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -f Makefile r13-checks || status=1; \
 	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_BUILD=$(R13_BUILD) MUTANT_RTL=$(R13_SOURCE)/rtl \
 	  MUTANT_PATCHES="$(R13_MUTANT_PATCHES)" DESIGN_RTL="$(R13_RTL)" mutant-proofs || status=1; \
 	$(MAKE) --no-print-directory -f Makefile r13-worst-case || status=1; \
 	$(MAKE) --no-print-directory -f Makefile r13-sort-latency || status=1; \
 	$(MAKE) --no-print-directory -f Makefile r13-equivalence-released || status=1; \
-	signoff run $(R13_SIGNOFF_CONFIG) -D build=$(R13_BUILD) -D layout=$(R13_ECO_BUILD) --out $(R13_SIGNOFF_OUT) -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(R13_SIGNED_FLOW) SIGNOFF_OUT=$(R13_SIGNOFF_OUT) DROOP_DIR=$(R13_BUILD)/droop check-droop || status=1; \
 	$(R13_SIGNED_FLOW) SIGNOFF_OUT=$(R13_SIGNOFF_OUT) DROOP_DIR=$(R13_BUILD)/droop tile-power || status=1; \
 	exit $$status

@@ -175,6 +175,13 @@ clock sizing then moved the enlarged clock root 324 um in legalization,
 which stopped the round. With the buffers named, the same placement's
 tree reads 2.747 ns by the placement estimate (2.972 ns with inverters).
 
+``make release-1.3`` now runs the same check on release 1.3's sign-off
+parasitics, where its final layout reads 3.143 ns, so its own check
+fails there. Release 1.2's final layout, rebuilt at 3ff91ce with the
+sign-off's extraction alone (``signoff run signoff/cangw_r12.toml --only
+parasitics``), reads 1.960 to 2.408 ns on it (2.299 ns by the router's
+extraction), so release 1.2's sign-off holds for this target.
+
 Not run
 -------
 

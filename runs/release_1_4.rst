@@ -99,6 +99,26 @@ ring handshake crossing      pass, 1,376 and 474 take edges, none changing
 droop estimate               pass, every tile of every rail within 54 mV
 ============================ =========================================================
 
+Release run of b759f57
+----------------------
+
+``signoff run signoff/cangw_r14.toml --release`` ran in the working
+checkout at fbbbf15 (the layout's files as at b759f57, the lock compared
+against the shared lock folder) on the same build, from 02:19, beside the
+full DRC deck, continuous integration and a rebuild of release 1.2's
+layout, with six jobs, in 50 minutes. The release bars allow nothing
+open, so the pending rows do not apply. Its verdict::
+
+   SIGNOFF FAIL cangw_r14 (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+   FAIL  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 2 set aside)
+   PASS  lock         2 of 2 items passed
+   PASS  goals        3 of 3 items passed
+   PASS  record       19 of 19 items passed
+
+Every other check passed, the frozen ports, pins and outline among them,
+and its record check found the figures of runs/signoff.csv again.
+
 Hand-off of b759f57
 -------------------
 
