@@ -397,7 +397,12 @@ are not yet covered:
   is not seen, since the pulse has already cleared the counters, and a
   ``TBL_CMD`` write to the route table is not swept. ``ring_rst_n`` meets
   ring accesses only in ``resets``. The crossing check takes the 7.5 ns
-  bound with ideal clocks, as the constraint does.
+  bound with ideal clocks, as the constraint does, and stands in for a
+  netlist simulation with delays or a proof of the handshake, neither of
+  which was run.
+* ``reg_rdata`` and ``reg_err`` of ``can_regs`` (33 flops) are reset by
+  the sequencer's reset alone, which test mode holds inactive, so scan
+  cannot exercise their reset pins.
 * ``confinement`` assumes that the receive error count keeps counting
   above 127. Item by item it does not observe the front end's turn to
   recessive after a lost arbitration on its own, and it puts the
