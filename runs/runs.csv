@@ -89,3 +89,4 @@ handoff_1_4,b759f57,hand-off views,0.2935,,0.0955,,,,4664233,make handoff and ch
 ci_98aea83,98aea83,test command (clean clone),,,,,,,,.ci/run with an empty HOME passed in 978 s
 release_1_4_release_run,b759f57,sign-off (release run),0.295,0.000,0.096,,0,110621,4664233,signoff run --release on the same build: SIGNOFF FAIL cangw_r14 (30 passed; failed mutants only; lock goals record frozen pass); 50 min
 r12_insertion,3ff91ce,insertion delay on sign-off parasitics,,,,,,,,release 1.2's final layout rebuilt and extracted by the sign-off alone: latest sink 2.408 ns (2.299 ns by the router's extraction)
+ci_e1dd978,e1dd978,test command (clean clone),,,,,,,,.ci/run with an empty HOME passed in 906 s; the commits after it change documents only
