@@ -333,9 +333,9 @@ of the access, in the first cycle in which it is not forwarding a packet;
 a packet that arrives meanwhile waits in an eight-byte buffer and follows
 the response. The ring master keeps at most one request outstanding at
 this node; a request whose first byte arrives while the response's last
-byte is still being sent is discarded. A packet whose frame flag is high
-for other than eight cycles is forwarded as it came. A packet for this
-node (hop count 0) with other than eight bytes is dropped.
+byte is still being sent is discarded. A packet of other than eight
+bytes is dropped if it is for this node (hop count 0) and otherwise
+forwarded with its length as it came and byte 0 changed as above.
 
 Registers at 0x1000 and above belong to the switched domain. The node
 answers them itself with status 1 unless the sequencer is in ``ON`` and
