@@ -90,3 +90,5 @@ ci_98aea83,98aea83,test command (clean clone),,,,,,,,.ci/run with an empty HOME 
 release_1_4_release_run,b759f57,sign-off (release run),0.295,0.000,0.096,,0,110621,4664233,signoff run --release on the same build: SIGNOFF FAIL cangw_r14 (30 passed; failed mutants only; lock goals record frozen pass); 50 min
 r12_insertion,3ff91ce,insertion delay on sign-off parasitics,,,,,,,,release 1.2's final layout rebuilt and extracted by the sign-off alone: latest sink 2.408 ns (2.299 ns by the router's extraction)
 ci_e1dd978,e1dd978,test command (clean clone),,,,,,,,.ci/run with an empty HOME passed in 906 s; the commits after it change documents only
+mutants_retry_924bb70,924bb70,sign-off (mutants alone),,,,,,,,signoff run --only mutants with version 1.6d: 25 of 30 caught as before (survivor 30 undecided again); control 18 of 20; 736 s
+ci_924bb70,924bb70,test command (clean clone),,,,,,,,.ci/run with an empty HOME passed in 889 s
