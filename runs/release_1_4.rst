@@ -147,7 +147,7 @@ same survivors, and survivor 30 is still undecided, so the row stays::
    OPEN  mutants      1 of 2 items passed, 736 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 2 set aside) [open: tool: ...]
            pass control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
-           note: survivor 30 (all): build/r14/src/rtl/can_engine.sv:1707: '~rst_n' inverted in 's2_turn_q[k] | ~rst_n', in the logic of g_engine[0].u_engine.g_ctx[6].g_on.u_gate_stage2.en
+           note: survivor 30 (all): ../../var/cache/cangw/main_build/r14/src/rtl/can_engine.sv:1707: '~rst_n' inverted in 's2_turn_q[k] | ~rst_n', in the logic of g_engine[0].u_engine.g_ctx[6].g_on.u_gate_stage2.en
    SIGNOFF PARTIAL cangw_r14 (not signed off): 0 passed; open: mutants; not run: ...
 
 Survivors 11, 22, 29, 30 and 31 (over all modules) and 95 and 99 (control
