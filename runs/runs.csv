@@ -92,3 +92,4 @@ r12_insertion,3ff91ce,insertion delay on sign-off parasitics,,,,,,,,release 1.2'
 ci_e1dd978,e1dd978,test command (clean clone),,,,,,,,.ci/run with an empty HOME passed in 906 s; the commits after it change documents only
 mutants_retry_924bb70,924bb70,sign-off (mutants alone),,,,,,,,signoff run --only mutants with version 1.6d: 25 of 30 caught as before (survivor 30 undecided again); control 18 of 20; 736 s
 ci_924bb70,924bb70,test command (clean clone),,,,,,,,.ci/run with an empty HOME passed in 889 s
+ci_67138ce,67138ce,test command (clean clone),,,,,,,,.ci/run with an empty HOME passed in 932 s; the commit after it adds this row only
